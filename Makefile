@@ -1,0 +1,45 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+TOP := whithorn_pkf
+CONFIG := signoff/$(TOP).toml
+BUILD := build/$(TOP)
+
+.PHONY: all test bench mutants coverage early floorplan-check ci signoff cases clean
+
+all: detail_place
+
+include flow/flow.mk
+
+# testbench on the RTL, with the lock and design checks
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
+
+# constraints and placement checks on the placed database
+early: place
+	signoff run $(CONFIG) --early $(BUILD)/place.odb --out build/signoff/early
+
+floorplan-check: place
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# what CI runs on every landing
+test: bench mutants place early floorplan-check
+
+ci: test
+
+# test cases and their expected results
+cases:
+	python3 tests/cases/generate.py
+
+# whole sign-off from a clean checkout
+signoff: final
+	signoff run $(CONFIG) --out build/signoff/$(TOP)
+
+clean:
+	rm -rf $(BUILD) build/signoff

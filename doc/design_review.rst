@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below came with a failing case. The plan was fixed as shown, and the last column names the test or run that covers the fix. Bench runs are the ``+test=`` runs of ``tb/whithorn_pkf_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - In the first columns of each stream row, the macro that has just received a row is read by pass 1, read by pass 2 for the tail of an older row and written with the delayed tail, three accesses on two ports. The tail of the bright write-back also meets pass 2's first read of the same macro.
+     - High
+     - The first 15 pixels of every stream row are kept in flops for pass 1. Pass 2 starts three stages after the bright flag, so the write-back ends before pass 2 reads that macro on port A (port schedule in the specification).
+     - Assertions in ``pkf_row_store`` (one request per port) and in the macro wrappers (no read and write of one address), active in every bench run. Runs ``workload``, ``gaps`` and ``framing`` cross row and frame changes.
+   * - DR-2
+     - With the macro chosen as frame row mod 6, frame *k*'s first rows overwrite rows 252 to 254 of frame *k* − 1 while pass 2 still needs them. Cut frames corrupt rows the same way.
+     - High
+     - The row store is a delay line addressed by a free-running count of accepted pixels. Frame position is used only for masking.
+     - Run ``workload`` (two whole frames back to back) and run ``framing`` (frames cut at columns 1, 37 and 255).
+   * - DR-3
+     - The 703 um record macros do not fit the strip east of the row-store rows. Keeping the order at 1.4:1 needs 2,163 um of width, which is 40% utilization.
+     - High
+     - The record macros form a facing pair at the east end of the central band, with the record engine in the channel between them.
+     - First placement, with the floorplan check in CI (macro orientation, halos, channel).
+   * - DR-4
+     - About 8,100 to 8,800 scan flops of at least 63.5 um\ :sup:`2` give 0.51 to 0.56 mm\ :sup:`2` alone, so the planned core would start at 57%.
+     - Medium
+     - The outline is derived from the first synthesis at 53%.
+     - Synthesized area and placed utilization in ``runs/``.
+   * - DR-5
+     - A threshold written for frame *k* would be applied to the last rows of frame *k* − 1 still in the pipeline.
+     - Medium
+     - Two configuration banks selected by frame parity. A start of frame less than 1,056 pixels after the previous one is ignored, so at most two frames are in flight.
+     - Run ``thresholds`` (every threshold changed between frames, both frames checked).
+   * - DR-6
+     - A one-cycle core event launched on a ``clk`` edge between two ``axil_clk`` edges is missed by a flag kept in the register domain.
+     - Medium
+     - Every status flag and counter lives in the ``clk`` domain and is read across. Clears are levels held for an ``axil_clk`` period.
+     - Run ``status`` (single events on both phases of ``axil_clk``).
+   * - DR-7
+     - A freed label still pointing at an old root, or a label retired before its first flush, adds an old record to a later peak.
+     - Medium
+     - Freed entries point at themselves again. Allocated and record-valid bits gate the broadcast and the emission.
+     - Run ``merges`` (label reuse after U-shaped merges and after a merge in a run's first two pixels).
+   * - DR-8
+     - A root change followed by a merge asks for four record reads in two cycles, and a row end can ask for three flushes in three cycles.
+     - Medium
+     - A flush queue of four entries with priority over emission, and the bound stated in the specification.
+     - Run ``merges``, with the assertion that the flush queue never overflows.
+   * - DR-9
+     - The concentrator's grid adds its drop to the block's, so a block at the full 3% exceeds 3% at its cells.
+     - Medium
+     - The limit stays 3% for the block, and the grid is designed for about 1.5%. The integration notes give the split.
+     - Static drop in the full sign-off run.
+   * - DR-10
+     - A bottom-edge peak could merge with the next frame's top-edge peak.
+     - Low
+     - Every open root closes at a frame end and row 0 masks its north neighbours.
+     - Runs ``merges`` and ``pixels`` (peaks on both frame edges).
+   * - DR-11
+     - A frame's last rows and peaks leave only as later pixels arrive.
+     - Low
+     - The source sends one more frame, or at least 1,056 pixels, at the end of an acquisition.
+     - Integration notes. Every bench run ends with a flush.
+   * - DR-12
+     - About 9,000 flops leave no margin in 16 chains of 600.
+     - Low
+     - 24 chains.
+     - Floorplan check in CI (chain count and length).
+   * - DR-13
+     - The macros need about 0.9 ns of input hold at the slow corner and the read paths need time.
+     - Low
+     - Macro clock pins are tapped about 0.5 ns ahead of their registers.
+     - Clock-tree stage and timing at both corners.
+   * - DR-14
+     - The kit's fast SRAM view is at −55 °C, the standard cells' at −40 °C.
+     - Low
+     - The two are paired by role as the fast corner.
+     - Fast-corner timing.
+   * - DR-15
+     - The few ``axil_clk`` sinks would be clocked about 1 ns before the ``clk`` registers they exchange data with.
+     - Low
+     - The ``axil_clk`` tree is built to the ``clk`` tree's insertion delay.
+     - Clock-tree stage, skew between the domains.
+   * - DR-16
+     - A peak beat accepted during a pixel gap would be sent twice if the queue ran on ``en``.
+     - Low
+     - The record engine, queue and link run on every clock.
+     - Runs ``gaps`` and ``backpressure``.
+   * - DR-17
+     - A reset of one domain could change flops asynchronously under the other domain's capture.
+     - Low
+     - Resets assert and release through their synchronizers.
+     - Runs ``reset_core`` and ``reset_axil``.
+   * - DR-18
+     - A core reset between a peak's two beats cuts the peak.
+     - Low
+     - Stated in the interface description and the integration notes.
+     - Run ``reset_core``.
+   * - DR-19
+     - A frame whose last pixel is not followed by a start of frame.
+     - Low
+     - The next pixel starts a new frame and a framing error is counted.
+     - Run ``framing``.
+   * - DR-20
+     - Ten to twelve stages a pass leave the 28-stage depth budget tight.
+     - Low
+     - Ten stages a pass and a fixed latency of 1,054 accepted pixels.
+     - Run ``workload`` (``latency_cycles``).
+   * - DR-21
+     - The label cycle is estimated at about 6.2 ns.
+     - Low
+     - The root-flag merge is moved out of the label cycle.
+     - Placed timing at the slow corner.
+   * - DR-22
+     - Under a sustained worst pattern (128 one-pixel vertical stripes) flushes take every record port cycle.
+     - Low
+     - Closed peaks wait and labels return late. The specification states the bound.
+     - Run ``merges`` (vertical stripes).

@@ -1,0 +1,334 @@
+Whithorn-PKF specification
+==========================
+
+Whithorn-PKF is the Bragg peak finder of the detector module concentrator. One instance serves one 256 x 256 readout chip. It takes one pixel per enabled cycle, marks pixels that stand out of the local background (bright) and pixels that belong to a diffraction spot (strong), joins 8-connected strong pixels into peaks and sends each closed peak as a summed record. The block is a flat hard macro in IHP SG13G2, clocked at 137.5 MHz, with six two-port 256x16 SRAM macros for the last six pixel rows and two two-port 256x32 SRAM macros for the label records.
+
+Ports, registers and the protocols at the pins are given in the interface description. This document gives the function, its exact arithmetic, the implementation, the floorplan and the clocking. The reference model in ``model/`` implements the function bit for bit and is part of the hand-off.
+
+Function
+--------
+
+Pixel classes
+^^^^^^^^^^^^^
+
+Each accepted pixel has a photon count *x* (bits 11:0), a saturated flag (bit 12) and a bad flag (bit 13). A pixel is eligible in pass 1 unless it is bad or saturated. It is eligible in pass 2 unless it is bad, saturated or bright.
+
+Window
+^^^^^^
+
+Both passes use the 5 x 5 window centred on the pixel, within the pixel's own frame. A window position is used only when it lies in the same frame as the centre, within rows 0 to 255 and columns 0 to 255. Window positions in an earlier or later frame, including the parts of a frame that was cut short, are never used. The window never wraps from one row to the next.
+
+For each centre and each pass, with the sums taken over the eligible pixels of the window, the centre included when it is eligible:
+
+- *n*, the number of eligible pixels (0 to 25)
+- *S*, the sum of their counts (17 bits)
+- *Q*, the sum of their squared counts (29 bits)
+
+Then the variance numerator is *V* = *n*·*Q* − *S*\ :sup:`2` (34 bits, never negative) and the excess is *E* = *n*·*x* − *S* (signed, 18 bits), with *x* the centre's count whether or not the centre is eligible.
+
+Threshold test
+^^^^^^^^^^^^^^
+
+A threshold register holds *t* in sigma as unsigned 4.4, so its 8-bit value is *T* = 16·*t*. The test with threshold *T* passes when
+
+    *E* > 0 and 256·*E*\ :sup:`2` > *T*\ :sup:`2`·*V*
+
+in exact integers of up to 50 bits. This is *E*/*n* > *t*·sqrt(*V*)/*n* without a division or a root.
+
+Bright and strong
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Flag
+     - Rule
+   * - bright
+     - Saturated, or not bad and the pass-1 test passes with ``SIGMA_BRIGHT``.
+   * - strong
+     - Saturated, or not bad and *x* ≥ ``MIN_COUNT`` and either the pass-2 window holds fewer than two eligible pixels and the pixel is bright, or the pass-2 window holds two or more and the pass-2 test passes with ``SIGMA_STRONG``.
+
+Pass 2 uses the pass-1 bright flags of every pixel in its window. Each frame is processed with the configuration copied at its start (see the interface description).
+
+Peaks
+^^^^^
+
+A peak is a set of strong pixels of one frame that are joined by 8-connectivity, built in one pass in raster order. Each strong pixel looks at its labeled neighbours west, north-west, north and north-east within its frame (row 0 has no north neighbours, column 0 no west or north-west, column 255 no north-east).
+
+- With no labeled neighbour, the pixel takes a new label. When all ``LABELS`` labels are in use, the pixel stays unlabeled, ``OVERFLOW_COUNT`` increments and ``STATUS.OVERFLOW`` is set. An unlabeled pixel belongs to no peak and joins none.
+- With labeled neighbours, the pixel joins their peak. When the neighbours belong to two peaks, the peaks merge. At most two peaks meet at one pixel.
+
+A peak is closed at the end of the first row that adds no pixel to it, and every open peak is closed when its frame ends. A frame ends when the next frame's first pixel is accepted, so a frame's last peaks leave only once later pixels arrive. A closed peak is sent as one record (see the interface description).
+
+Label pool
+^^^^^^^^^^
+
+A peak holds one label for each pixel that took a new label, until its record has been read out. The pool has ``LABELS`` labels (128 in this design). Row ends are the events at which a pixel in column 0 is accepted into the labeler, which ends the previous row, or the previous frame when the pixel is at row 0. At each row end, first the labels of the peaks closed at the previous row end are returned, then the peaks due at this row end are closed. Returned labels can be taken from the second pixel of the row on.
+
+The reference model follows this rule exactly. The design returns a peak's labels at the first row end after the peak's record has been read, which is the same row end whenever the record is read within one row time. Under a sustained worst pattern the records wait (see Record engine), labels return later, and ``OVERFLOW_COUNT`` can then be higher than the model's.
+
+Latency and throughput
+^^^^^^^^^^^^^^^^^^^^^^
+
+The pipeline advances only when a pixel is accepted. Nothing inside the block stalls the input, so the throughput is one pixel per clock cycle, 2,098 frames per second at 137.5 MHz with ``s_axis_tvalid`` held high. The output lags the input by exactly 1,054 accepted pixels (see the interface description for the cycle-level rule).
+
+Implementation
+--------------
+
+Units
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_reset_core``, ``u_reset_axil``
+     - ``pkf_reset_sync``
+     - Two-stage reset synchronizers, bypassed by ``test_mode``
+   * - ``u_pixel_in``
+     - ``pkf_pixel_in``
+     - Input registers, the enable ``en``, stream index, frame position, framing checks, configuration banks, position tags of delayed pixels
+   * - ``u_row_store``
+     - ``pkf_row_store``
+     - Six ``pkf_sram_2p_256x16`` macros (``u_ram0`` to ``u_ram5``) holding the last six stream rows, their port schedule, and the row-start flops
+   * - ``u_pass1``, ``u_pass2``
+     - ``pkf_window_stats``
+     - Column sums, window sums, variance numerator and threshold test
+   * - ``u_pixel_out``
+     - ``pkf_pixel_out``
+     - Flag insertion and the east output registers
+   * - ``u_labeler``
+     - ``pkf_labeler`` with ``pkf_merge_table``
+     - One-pass labeling, label pool, closure at row and frame ends, run accumulator
+   * - ``u_record_engine``
+     - ``pkf_record_engine``
+     - Two ``pkf_sram_2p_256x32`` macros (``u_ram_lo``, ``u_ram_hi``), record read-modify-write, summing of closed peaks
+   * - ``u_peak_queue``
+     - ``pkf_peak_queue``
+     - Eight-peak queue, drop counting and the peak link
+   * - ``u_regs``
+     - ``pkf_regs``
+     - AXI4-Lite slave and register file on ``axil_clk``
+
+Kit cells and macros appear only in the wrappers ``pkf_sram_2p_256x16``, ``pkf_sram_2p_256x32``, ``pkf_clock_gate`` and ``pkf_reset_sync``.
+
+Enable and clock gating
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The enable ``en`` is the registered acceptance of an input transfer. Its flop is loaded with ``s_axis_tvalid`` while the block is out of reset and locked to the stream, or on a start of frame. It drives every clock gate of the pixel pipeline, every pipeline flop that is not gated, and the memory enables of the six row-store macros, in one cycle across the full width of the block. It is a plain single-cycle path through a buffer tree. Its register is placed at the centre of its loads.
+
+Every register bank with an enable is clock gated through ``pkf_clock_gate``, which holds one ``sg13g2_slgcp_1``. The test enable of every gate is ``scan_en``, so every gate passes the clock during scan shift. Flops have an asynchronous reset driven by their domain's synchronized reset. The reset synchronizer output both asserts and releases the reset, so a flop of one domain never changes asynchronously while the other domain captures from it.
+
+Stages are counted in enabled cycles. A value is at stage *s* of pixel *j* when it is loaded at the *s*-th enabled edge after pixel *j* entered the input register. Stage 0 is the input register. When pixel *j* is at stage 0, stage *s* holds the values of pixel *j* − *s*.
+
+Stream index and tags
+^^^^^^^^^^^^^^^^^^^^^
+
+A 16-bit free-running count of accepted pixels gives the stream index. No frame start resets it. The row store addresses pixel *p* at address *p* mod 256 in macro (*p* div 256) mod 6, so pixel *p* − 256 is the pixel one row up whenever both lie in one frame, whatever the alignment of frames to the count.
+
+Each pixel carries a tag of its frame parity, frame row and frame column. The row store keeps only the frame parity (bit 15 of each word). The tag of a pixel *d* places back, for *d* up to 1,054, follows from the current frame position *P* (row times 256 plus column) and the length *L* of the previous frame: it is *P* − *d* in the current frame when *P* ≥ *d*, and *P* + *L* − *d* in the previous frame otherwise. Since a frame start less than 1,056 pixels after the previous one is ignored, no window and no output delay spans more than one frame boundary. A pixel before the first frame start after reset has no tag and is never used.
+
+Window masking
+^^^^^^^^^^^^^^
+
+A column of five pixels at stream index *q* holds pixels *q*, *q* − 256, *q* − 512, *q* − 768 and *q* − 1024, with the middle pixel *q* − 512 at frame row *m*. Each column is masked against its own middle pixel:
+
+- the two older pixels are used when *m* ≥ 2 and *m* ≥ 1 respectively
+- the two newer pixels are used when their frame parity equals the middle pixel's
+
+A window centred on pixel *c* takes the columns at *c* − 2 to *c* + 2. The column at *c* + *k* is used when its middle pixel has the centre's frame parity and the centre's column plus *k* lies in 0 to 255. This equals the window rule above because no two frame starts are closer than 1,056 pixels.
+
+Row store
+^^^^^^^^^
+
+Raw pixels (bits 13:0), the pass-1 bright flag (bit 14) and the frame parity (bit 15) share each 16-bit word. Pass 1 takes its newest row from the input and the four rows above from the macros. Pass 2 takes its newest row straight from pass 1, with the bright flag, and the four rows above from the macros.
+
+Pass 1 has a depth *D*\ :sub:`1` = 10 stages from its column input to the bright flag, and pass 2 has *D*\ :sub:`2` = 10. Every macro access is registered in and out, so data requested at stage *s* is in the capture register at stage *s* + 3. The offsets follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Pass-1 column input of pixel *q*
+     - stage 3 of *q* (requested at stage 0)
+   * - Pass-1 bright flag of centre *c* = *q* − 514
+     - stage 13 of *q*, that is when pixel *c* + 527 is at stage 0
+   * - Bright write-back of *c*
+     - requested with the flag, on port A
+   * - Pass-2 column input of pixel *q*\ :sub:`2`
+     - when pixel *q*\ :sub:`2` + 530 is at stage 0, three stages after its flag (requested when *q*\ :sub:`2` + 527 is at stage 0)
+   * - Pass-2 strong flag of centre *q*\ :sub:`2` − 514
+     - when pixel *q*\ :sub:`2` + 540 is at stage 0
+   * - Output register of pixel *i*
+     - loaded at the enabled edge that takes pixel *i* + 1,054 out of stage 0
+   * - Delayed write of pixel *p*
+     - requested when pixel *p* + 16 is at stage 0, on port A
+
+The three stages between the bright flag and the pass-2 column exist so that the tail of a row's bright write-back on port A ends before pass 2 starts to read that macro on port A in its next role. The write delay of 16 places every write after pass 2's last read of the same address.
+
+The port schedule of the macro that receives stream row *s*, in request times counted from the enabled cycle in which pixel 256·*s* is at stage 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Access
+     - Port
+     - Cycles
+   * - write of row *s*
+     - A
+     - 16 to 271
+   * - pass-1 reads (row *s* as rows above 1 to 4)
+     - B
+     - 256 to 1279, the first 15 columns of row *s* as the row above excepted
+   * - bright write-back of row *s*
+     - A
+     - 527 to 782
+   * - pass-2 reads (row *s* as rows above 1 and 2)
+     - A
+     - 783 to 1294
+   * - pass-2 reads (row *s* as rows above 3 and 4)
+     - B
+     - 1295 to 1806
+   * - write of row *s* + 6
+     - A
+     - 1552 on
+
+Pass-2 reads of row *s* on port B run until cycle 1806, while pass 1 starts to read row *s* + 6 from the same macro on port B at cycle 1792. Pass 1 therefore takes the first 15 columns of the row above from flops that capture the first 15 pixels of every stream row. With this, no macro sees two accesses on one port in a cycle, and no macro sees a read and a write of one address in one cycle. Both rules are assertions in every simulation: the first in ``pkf_row_store``, where requests meet, and the second in the macro wrappers.
+
+Statistics
+^^^^^^^^^^
+
+Each pass forms masked column sums of the five rows (five 12-bit squarers), keeps the last five column sums in registers, and adds the five masked column sums of the window. It then forms *S*\ :sup:`2`, *n*·*Q*, *E*, *E*\ :sup:`2` and *T*\ :sup:`2`·*V*, each product in at least two stages, and compares. *T*\ :sup:`2` is computed when a configuration bank is loaded. At the slow corner a 17-bit product takes most of a period, which sets the ten stages.
+
+Labeling
+^^^^^^^^
+
+The labeler takes pass 2's output, one pixel per enabled cycle. The label step is one enabled cycle per pixel because the next pixel's west neighbour depends on it. A previous-row store of 256 entries (valid bit and label) is a shift register of flops, so it needs no read multiplexer. The merge table holds ``LABELS`` entries, each pointing at its root, with an allocated bit and a record-valid bit per label. A new label points at itself. On a merge the smaller root wins, and every allocated entry equal to the retired root is rewritten to the winner in the same cycle.
+
+To keep the label cycle short, the north-east label is read one cycle early and its root looked up then. The north roots are corrected in the label cycle against the root retired in the cycle before, which is a compare and a multiplexer. The label cycle holds the correction, the choice of the smaller root and the table broadcast. It is a plain single-cycle path.
+
+Each root has two flags, touched in the previous row and touched in this row, which a merge ORs into the winner. At a row end, a root touched in the previous row but not in this one closes. At a frame end every open root closes. A closed root is handed to the record engine. A closed peak's labels are freed at the first row end after the record engine has read them, their entries then point at themselves again, and their allocated and record-valid bits clear. The broadcast and the emission match only allocated labels, and emission reads only labels whose record is valid, so a freed label never adds a stale record.
+
+Consecutive strong pixels with one root accumulate in a run accumulator (pixel count, intensity, column and row sums, flags). The accumulator is flushed to its root's record when a run of another root starts, when the run's root is retired by a merge, and at each row end.
+
+Record engine
+^^^^^^^^^^^^^
+
+Each label owns a 128-bit record at addresses 2*L* and 2*L* + 1 of the two 256x32 macros, used side by side as one 256x64 memory (``u_ram_lo`` holds bits 31:0). The record words have the layout of the two peak beats. A flush of a label whose record is not yet valid is two writes on port B. Any other flush is two reads on port A and two writes on port B, with forwarding between flushes that hit the same record. Merges are not written to memory.
+
+When a peak closes, the records of every allocated label whose entry is the closed root and whose record is valid are read and summed, using the port-A cycles that flushes leave free, and the sum goes to the peak queue. The record engine and the peak queue run on every clock, independent of ``en``.
+
+Flushes average at most one every second enabled cycle, but two can come in consecutive cycles (a root change followed by a merge) and three in a row at a row end. They wait in a queue of four entries, which never overflows, and always take priority over emission. An assertion checks the queue in every simulation. Under a sustained worst pattern, such as 128 one-pixel vertical stripes, flushes take every port cycle, so closed peaks wait, labels return late, and the open-peak limit is what gives.
+
+Peak queue
+^^^^^^^^^^
+
+The queue holds eight peaks of two beats. A peak that arrives at a full queue is dropped and counted. The link outputs are registered.
+
+Register file and configuration banks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The register file runs on ``axil_clk``. ``axil_clk`` reaches the block as its own port with its rising edges aligned to every second rising edge of ``clk``, so the two clocks are timed together and data crosses as plain single-cycle paths with no synchronizer. Only levels cross. Every status flag and counter lives in the ``clk`` domain and is read across. A clear from the register file is a level held for at least one ``axil_clk`` period.
+
+The configuration has two banks selected by frame parity. A frame start fills the bank of the new frame's parity, and each pass, the labeler and the record engine read the bank of the pixel or peak they work on. The frame number travels with the pixels to the labeler.
+
+Scan
+^^^^
+
+Scan is full, with 24 chains of at most 600 flops. Chains 0 to 22 hold the ``clk`` flops and chain 23 the ``axil_clk`` flops, so no chain mixes the two domains and no lockup latch is needed. No chain ends on a synchronizer's first stage. In scan shift, ``test_mode`` bypasses both reset synchronizers, so the tester controls every reset. The scan ports stand in the RTL with ``scan_out`` tied low until the flow stitches the chains.
+
+Floorplan
+---------
+
+Data flows west to east. Pixels enter on the west edge. The row-store macros stand in two rows along the north and south edges, the statistics between them in the west, the labeler east of the statistics, and the record macros as a facing pair at the east end of the central band, with the record engine in the channel between their pin edges. Pixel output and the peak link leave on the east edge, and the register interface enters on the north edge over the north-east corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Macro
+     - Instance
+     - Place
+   * - RS0 to RS2
+     - ``u_row_store.u_ram0`` to ``u_ram2``
+     - North edge from the west corner, R0, pins facing south
+   * - RS3 to RS5
+     - ``u_row_store.u_ram3`` to ``u_ram5``
+     - South edge from the west corner, MX, pins facing north, with a 40 um gap near the middle for ``clk`` and ``rst_n``
+   * - REC0, REC1
+     - ``u_record_engine.u_ram_lo``, ``u_ram_hi``
+     - East end of the central band, REC0 in R0 over REC1 in MX, about 100 um between their pin edges
+
+Macros keep a 20 um halo, and the channel mouths get soft placement blockages. The peak queue and the register file fill the north-east corner east of RS2, under the ``s_axil_*`` pins. ``m_peak_*`` leave on the east edge beside the channel's east mouth and ``m_axis_*`` on the east edge below the record pair. The test pins use the free south-east segment.
+
+Sizes
+^^^^^
+
+About 9,000 scan flops of at least 63.5 um\ :sup:`2` and some 24,000 other cells give about 0.8 mm\ :sup:`2` of standard cells. The macros add 6 x 419.95 x 136.97 um plus 2 x 702.83 x 136.97 um, which is 0.538 mm\ :sup:`2`. At 53% starting utilization the core is about 2.5 mm\ :sup:`2`, near 1,880 x 1,340 um at 1.4:1. Utilization is the standard-cell area of the synthesized netlist plus the macro area, over the core area. The first synthesis fixes the real figures, which the flow derives the outline from.
+
+With 20 um halos each macro row reaches about x = 1,360 um. The record pair, 703 um wide, spans about x = 1,140 to 1,860 um, which is why it cannot stand in the strip east of the rows and faces itself across the central band instead.
+
+Power grid
+^^^^^^^^^^
+
+The grid is Metal1 rails under vertical TopMetal1 straps, which are also the block's supply pins. Metal5 straps cross the macros to reach their Metal4 supply pins. TopMetal2 stays free for the chip. Signals route on Metal1 to Metal5. The specified static drop is 3% per rail, fed at the TopMetal1 pins where the chip's TopMetal2 crosses them. Because the concentrator's own grid adds to it, the grid is designed for about 1.5% inside the block, and the integration notes give the split.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Sinks
+   * - ``clk``
+     - 7.2727 ns
+     - All core flops, clock gates and the eight macros
+   * - ``axil_clk``
+     - 14.5454 ns
+     - The register file and its reset synchronizer
+
+The ``axil_clk`` tree is built to the insertion delay of the ``clk`` tree at the crossing registers, because its few sinks would otherwise be clocked about 1 ns early. The macro clock pins are tapped about 0.5 ns ahead of the registers that feed and capture them. This gives the 5.1 to 5.4 ns read paths room and covers the macros' input hold (about 0.9 ns at the slow corner and 0.37 ns at the fast one).
+
+Timing budget
+^^^^^^^^^^^^^
+
+At 7.2727 ns with 220 ps of setup uncertainty and 5% derates, about 6.7 ns is usable at the slow corner. The paths that set the design are the macro read capture (5.4 ns clock-to-output of the 256x32 macro), the label cycle (about 6.2 ns with scan-flop setup and a three-level broadcast tree), the ``en`` broadcast, the statistics products and the 36-bit adds of the record flush. Each is a plain single-cycle path with no timing exception.
+
+Port budgets are counted from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_axis_*``
+     - ``clk``
+     - 2.9 ns
+     - 
+   * - ``m_axis_*``
+     - ``clk``
+     - 
+     - 2.9 ns
+   * - ``m_peak_*``
+     - ``clk``
+     - 3.6 ns
+     - 3.6 ns
+   * - ``s_axil_*``
+     - ``axil_clk``
+     - 7.3 ns
+     - 7.3 ns
+
+Corners are the kit's ``slow_1p08V_125C`` (setup), ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (hold). The kit's fast SRAM view is characterised at 1.32 V and −55 °C and is paired by role with the standard cells' fast corner.

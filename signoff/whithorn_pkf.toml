@@ -1,0 +1,41 @@
+include = "signoff/whithorn_pkf.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/whithorn_pkf/synth.v"
+odb = "build/whithorn_pkf/final.odb"
+gds = "build/whithorn_pkf/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/whithorn_pkf.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/whithorn_pkf.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset pin is taken through its own two-stage synchronizer, whose output asserts and releases the domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode bypasses the synchronizers in scan shift so that the tester drives every reset directly"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
