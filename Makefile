@@ -9,7 +9,7 @@ BUILD := build/$(TOP)
 
 all: detail_place
 
-include flow/flow.mk
+-include flow/flow.mk
 
 # testbench on the RTL, with the lock and design checks
 bench:
