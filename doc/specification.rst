@@ -16,7 +16,7 @@ Each accepted pixel has a photon count *x* (bits 11:0), a saturated flag (bit 12
 Window
 ^^^^^^
 
-Both passes use the 5 x 5 window centred on the pixel, within the pixel's own frame. A window position is used only when it lies in the same frame as the centre, within rows 0 to 255 and columns 0 to 255. Window positions in an earlier or later frame, including the parts of a frame that was cut short, are never used. The window never wraps from one row to the next.
+Both passes use the 5 x 5 window centred on the pixel, within the pixel's own frame. A window position is used only when it lies in the same frame as the centre, within rows 0 to 255 and columns 0 to 255, and the position in the centre's row of the same column lies in the centre's frame too. Window positions in an earlier or later frame are never used, and the window never wraps from one row to the next. The second condition matters only near the end of a frame cut short in mid-row. There, the columns past the last pixel of the cut frame are left out whole, including their upper rows, which do belong to the frame.
 
 For each centre and each pass, with the sums taken over the eligible pixels of the window, the centre included when it is eligible:
 
@@ -128,7 +128,7 @@ Stages are counted in enabled cycles. A value is at stage *s* of pixel *j* when 
 Stream index and tags
 ^^^^^^^^^^^^^^^^^^^^^
 
-A 16-bit free-running count of accepted pixels gives the stream index. No frame start resets it. The row store addresses pixel *p* at address *p* mod 256 in macro (*p* div 256) mod 6, so pixel *p* − 256 is the pixel one row up whenever both lie in one frame, whatever the alignment of frames to the count.
+The stream index counts accepted pixels, and no frame start resets it. The row store addresses pixel *p* at address *p* mod 256 in macro (*p* div 256) mod 6, so pixel *p* − 256 is the pixel one row up whenever both lie in one frame, whatever the alignment of frames to the count. The index is kept as an 8-bit column count and a stream-row count modulo 6, because a plain binary count would break the modulo-6 sequence when it wraps.
 
 Each pixel carries a tag of its frame parity, frame row and frame column. The row store keeps only the frame parity (bit 15 of each word). The tag of a pixel *d* places back, for *d* up to 1,054, follows from the current frame position *P* (row times 256 plus column) and the length *L* of the previous frame: it is *P* − *d* in the current frame when *P* ≥ *d*, and *P* + *L* − *d* in the previous frame otherwise. Since a frame start less than 1,056 pixels after the previous one is ignored, no window and no output delay spans more than one frame boundary. A pixel before the first frame start after reset has no tag and is never used.
 
@@ -140,7 +140,7 @@ A column of five pixels at stream index *q* holds pixels *q*, *q* − 256, *q* �
 - the two older pixels are used when *m* ≥ 2 and *m* ≥ 1 respectively
 - the two newer pixels are used when their frame parity equals the middle pixel's
 
-A window centred on pixel *c* takes the columns at *c* − 2 to *c* + 2. The column at *c* + *k* is used when its middle pixel has the centre's frame parity and the centre's column plus *k* lies in 0 to 255. This equals the window rule above because no two frame starts are closer than 1,056 pixels.
+A window centred on pixel *c* takes the five columns whose middle pixels are *c* − 2 to *c* + 2. The column whose middle pixel is *c* + *k* is used when that middle pixel has the centre's frame parity and the centre's column plus *k* lies in 0 to 255. Because no two frame starts are closer than 1,056 pixels, this is exactly the window rule above, including its second condition.
 
 Row store
 ^^^^^^^^^
