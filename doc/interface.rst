@@ -253,7 +253,7 @@ Configuration timing
 Counters and status
 ^^^^^^^^^^^^^^^^^^^
 
-Counters and status flags belong to the core and are read across by the register interface. While ``CONTROL.CLEAR_COUNTERS`` is 1 all five counters are held at zero. It stays 1 until it is written with 0. Writing 1 to a ``STATUS`` bit clears it. A status event in the same cycle as the clear sets the flag, so an event is never lost. A read returns the value that the counter or flag had one ``clk`` cycle before the read was accepted, or later.
+Counters and status flags belong to the core and are read across by the register interface. While ``CONTROL.CLEAR_COUNTERS`` is 1 all five counters are held at zero. It stays 1 until it is written with 0. Writing 1 to a ``STATUS`` bit clears it. The clear reaches the core as a level of one ``axil_clk`` period and acts in its first ``clk`` cycle. A status event in that cycle or later sets the flag, so an event is never lost. A read returns the value that the counter or flag had one ``clk`` cycle before the read was accepted, or later.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^

@@ -64,9 +64,9 @@ A peak is closed at the end of the first row that adds no pixel to it, and every
 Label pool
 ^^^^^^^^^^
 
-A peak holds one label for each pixel that took a new label, until its record has been read out. The pool has ``LABELS`` labels (128 in this design). Row ends are the events at which a pixel in column 0 is accepted into the labeler, which ends the previous row, or the previous frame when the pixel is at row 0. At each row end, first the labels of the peaks closed at the previous row end are returned, then the peaks due at this row end are closed. Returned labels can be taken from the second pixel of the row on.
+A peak holds one label for each pixel that took a new label, until its record has been read out. The pool has ``LABELS`` labels. The design sets ``LABELS`` to 64, the low end of the accepted 64 to 128, because the block's cell count at 128 was about twice the planned 33,000 cells (see the synthesis record in ``runs/``). Row ends are the events at which a pixel in column 0 is accepted into the labeler, which ends the previous row, or the previous frame when the pixel is at row 0. At each row end, first the labels of the peaks closed at the previous row end are returned, then the peaks due at this row end are closed. Returned labels can be taken from the second pixel of the row on.
 
-The reference model follows this rule exactly. The design returns a peak's labels at the first row end after the peak's record has been read, which is the same row end whenever the record is read within one row time. Under a sustained worst pattern the records wait (see Record engine), labels return later, and ``OVERFLOW_COUNT`` can then be higher than the model's.
+The reference model follows this rule exactly. The design returns a peak's labels at the first row end after the peak's record has been read, which is the same row end whenever the record is read within one row time. Emission reads two words per label on port A, so 64 labels closing at one row end are read in 128 cycles, well within the 256 enabled cycles of a row. Under a sustained worst pattern the records wait behind flushes (see Record engine), labels return later, and ``OVERFLOW_COUNT`` can then be higher than the model's.
 
 Latency and throughput
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -210,9 +210,9 @@ Each pass forms masked column sums of the five rows (five 12-bit squarers), keep
 Labeling
 ^^^^^^^^
 
-The labeler takes pass 2's output, one pixel per enabled cycle. The label step is one enabled cycle per pixel because the next pixel's west neighbour depends on it. A previous-row store of 256 entries (valid bit and label) is a shift register of flops, so it needs no read multiplexer. The merge table holds ``LABELS`` entries, each pointing at its root, with an allocated bit and a record-valid bit per label. A new label points at itself. On a merge the smaller root wins, and every allocated entry equal to the retired root is rewritten to the winner in the same cycle.
+The labeler takes pass 2's output, one pixel per enabled cycle. The label step is one enabled cycle per pixel because the next pixel's west neighbour depends on it. A previous-row store of 254 entries (valid bit and label) is a shift register of flops, so it needs no read multiplexer. The two remaining pixels of the row above are held as roots in a north window (north-west, north and north-east), which makes up the 256. The merge table holds ``LABELS`` entries, each pointing at its root, with an allocated bit and a record-valid bit per label. A new label points at itself. On a merge the smaller root wins, and every allocated entry equal to the retired root is rewritten to the winner in the same cycle.
 
-To keep the label cycle short, the north-east label is read one cycle early and its root looked up then. The north roots are corrected in the label cycle against the root retired in the cycle before, which is a compare and a multiplexer. The label cycle holds the correction, the choice of the smaller root and the table broadcast. It is a plain single-cycle path.
+To keep the label cycle short, the north-east label is read one cycle early and its root looked up then. The north-west, north and north-east roots are registers that take the broadcast like table entries, so a root retired in the label cycle is already replaced when the next pixel uses it. The label cycle holds the choice of the smaller root and the table broadcast. It is a plain single-cycle path.
 
 Each root has two flags, touched in the previous row and touched in this row, which a merge ORs into the winner. At a row end, a root touched in the previous row but not in this one closes. At a frame end every open root closes. A closed root is handed to the record engine. A closed peak's labels are freed at the first row end after the record engine has read them, their entries then point at themselves again, and their allocated and record-valid bits clear. The broadcast and the emission match only allocated labels, and emission reads only labels whose record is valid, so a freed label never adds a stale record.
 
@@ -225,7 +225,7 @@ Each label owns a 128-bit record at addresses 2*L* and 2*L* + 1 of the two 256x3
 
 When a peak closes, the records of every allocated label whose entry is the closed root and whose record is valid are read and summed, using the port-A cycles that flushes leave free, and the sum goes to the peak queue. The record engine and the peak queue run on every clock, independent of ``en``.
 
-Flushes average at most one every second enabled cycle, but two can come in consecutive cycles (a root change followed by a merge) and three in a row at a row end. They wait in a queue of four entries, which never overflows, and always take priority over emission. An assertion checks the queue in every simulation. Under a sustained worst pattern, such as 128 one-pixel vertical stripes, flushes take every port cycle, so closed peaks wait, labels return late, and the open-peak limit is what gives.
+A pixel causes at most one flush. Flushes average at most one every second enabled cycle, but two can come in consecutive pixels (a root change or a row end followed by a merge). They wait in a queue of four entries, which never overflows, and always take priority over emission. A flush of a record whose previous write-back started four cycles earlier, behind another flush, waits one cycle instead of forwarding. An assertion checks the queue in every simulation. Under a sustained worst pattern, such as 128 one-pixel vertical stripes, flushes take every port cycle, so closed peaks wait, labels return late, and the open-peak limit is what gives.
 
 Peak queue
 ^^^^^^^^^^
@@ -237,7 +237,7 @@ Register file and configuration banks
 
 The register file runs on ``axil_clk``. ``axil_clk`` reaches the block as its own port with its rising edges aligned to every second rising edge of ``clk``, so the two clocks are timed together and data crosses as plain single-cycle paths with no synchronizer. Only levels cross. Every status flag and counter lives in the ``clk`` domain and is read across. A clear from the register file is a level held for at least one ``axil_clk`` period.
 
-The configuration has two banks selected by frame parity. A frame start fills the bank of the new frame's parity, and each pass, the labeler and the record engine read the bank of the pixel or peak they work on. The frame number travels with the pixels to the labeler.
+The configuration has two banks selected by frame parity. A frame start fills the bank of the new frame's parity, and each pass and the labeler read the bank of the pixel they work on. The labeler passes the peak-enable bit of the closing frame with each closed root. The frame number travels with the pixels to the labeler.
 
 Scan
 ^^^^

@@ -125,7 +125,8 @@ module pkf_labeler #(
     reg                  step_row_end;
     reg                  step_frame_end;
     reg [11:0]           step_count;
-    reg [19:0]           step_column_product;
+    reg [15:0]           step_column_low;
+    reg [15:0]           step_column_high;
     reg                  step_saturated;
     reg                  step_edge;
     reg [7:0]            step_row;
@@ -157,8 +158,8 @@ module pkf_labeler #(
     wire [LABEL_BITS-1:0] winner  = second_smaller ? second_root : first_root;
     wire [LABEL_BITS-1:0] retired = second_smaller ? first_root : second_root;
 
-    // The north roots take the broadcast like table entries, so the next label cycle needs no
-    // correction. Two equal roots rewrite a root with itself, which is why meeting is enough here.
+    // the north roots take the broadcast like table entries, so the next label cycle starts from
+    // current roots. equal roots only rewrite a root with itself, so meeting is enough here
     wire north_moved      = meeting & (second_smaller ? (north_root == first_root) : (north_root == second_root));
     wire north_east_moved = meeting & (second_smaller ? (north_east_root == first_root) : (north_east_root == second_root));
     wire lookup_moved     = meeting & (second_smaller ? (lookup_root == first_root) : (lookup_root == second_root));
@@ -206,7 +207,8 @@ module pkf_labeler #(
             step_row_end        <= 1'b0;
             step_frame_end      <= 1'b0;
             step_count          <= 12'd0;
-            step_column_product <= 20'd0;
+            step_column_low     <= 16'd0;
+            step_column_high    <= 16'd0;
             step_saturated      <= 1'b0;
             step_edge           <= 1'b0;
             step_row            <= 8'd0;
@@ -226,7 +228,8 @@ module pkf_labeler #(
             step_row_end        <= pixel_row_end;
             step_frame_end      <= pixel_frame_end;
             step_count          <= pixel_count;
-            step_column_product <= pixel_count * pixel_col;
+            step_column_low     <= pixel_count * pixel_col[3:0];
+            step_column_high    <= pixel_count * pixel_col[7:4];
             step_saturated      <= pixel_saturated;
             step_edge           <= pixel_edge;
             step_row            <= pixel_row;
@@ -246,6 +249,8 @@ module pkf_labeler #(
     reg                  run_saturated;
     reg                  run_edge;
     reg                  previous_enable;
+
+    wire [19:0] step_column_product = {4'd0, step_column_low} + {step_column_high, 4'd0};
 
     wire run_continues = run_active & step_labeled & ~step_row_end & (step_label == run_label);
     wire run_flush     = run_active & (step_row_end | (step_labeled & (step_label != run_label)));

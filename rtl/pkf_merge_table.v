@@ -65,7 +65,7 @@ module pkf_merge_table #(
         .gated_clk   (table_clk)
     );
 
-    // root table and broadcast, with both roots compared while the smaller one is chosen
+    // root table and broadcast, both roots compared while the smaller one is chosen
     wire [LABEL_BITS-1:0] winner = second_wins ? second_root : first_root;
 
     generate

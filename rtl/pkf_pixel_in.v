@@ -148,16 +148,21 @@ module pkf_pixel_in (
     // events
     reg frame_event;
     reg framing_event;
+    reg framing_clear_seen;
 
+    // the clear is a two-cycle level, and only its first cycle clears, so an
+    // event in the second cycle is kept
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_event    <= 1'b0;
-            framing_event  <= 1'b0;
-            status_framing <= 1'b0;
+            frame_event        <= 1'b0;
+            framing_event      <= 1'b0;
+            framing_clear_seen <= 1'b0;
+            status_framing     <= 1'b0;
         end else begin
-            frame_event    <= en & frame_start;
-            framing_event  <= en & framing_error;
-            status_framing <= framing_event | (status_framing & ~framing_clear);
+            frame_event        <= en & frame_start;
+            framing_event      <= en & framing_error;
+            framing_clear_seen <= framing_clear;
+            status_framing     <= framing_event | (status_framing & ~(framing_clear & ~framing_clear_seen));
         end
     end
 

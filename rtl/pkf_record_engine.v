@@ -74,16 +74,23 @@ module pkf_record_engine #(
         end
     endgenerate
 
-    wire [ENTRY_BITS-1:0] head       = queue_data[queue_read*ENTRY_BITS +: ENTRY_BITS];
-    wire [LABEL_BITS-1:0] head_label = head[ENTRY_BITS-1 -: LABEL_BITS];
-    wire                  head_first = head[75];
-    wire                  queue_empty = (queue_count == 3'd0);
+    wire [ENTRY_BITS-1:0] head            = queue_data[queue_read*ENTRY_BITS +: ENTRY_BITS];
+    wire [LABEL_BITS-1:0] head_label      = head[ENTRY_BITS-1 -: LABEL_BITS];
+    wire                  head_first      = head[75];
+    wire [9:0]            head_flags      = head[74:65];
+    wire [8:0]            head_count      = head[64:56];
+    wire [7:0]            head_row        = head[55:48];
+    wire [19:0]           head_intensity  = head[47:28];
+    wire [27:0]           head_column_sum = head[27:0];
+    wire                  queue_empty     = (queue_count == 3'd0);
 
-    // port slots: a slot holds port A for two cycles, and a flush writes port B three and four cycles after its start
-    reg [4:1] flush_stage;
-    reg [4:1] emit_stage;
-    reg [4:1] emit_first_stage;
-    reg [4:1] emit_push_stage;
+    // a slot holds port A for two cycles, one per record word. read data arrives three cycles
+    // after the request and the adder takes two, so a flush writes port B four and five cycles
+    // after its start
+    reg [5:1] flush_stage;
+    reg [5:1] emit_stage;
+    reg [3:1] emit_first_stage;
+    reg [5:1] emit_push_stage;
 
     reg                  emit_active;
     reg                  emit_settling;
@@ -94,41 +101,52 @@ module pkf_record_engine #(
 
     reg                  issue_reads;
     reg [LABEL_BITS-1:0] issue_label;
-    reg [75:0]           issue_entry;
     reg                  issue_forward;
+    reg                  issue_first;
+    reg [27:0]           issue_column_sum;
+    reg [19:0]           issue_intensity;
+    reg [7:0]            issue_row;
+    reg [8:0]            issue_count;
+    reg [9:0]            issue_flags;
 
     reg [LABEL_BITS-1:0] update_label;
     reg                  update_first;
     reg                  update_forward;
     reg [27:0]           update_column_sum;
     reg [19:0]           update_intensity;
-    reg [27:0]           update_row_sum;
+    reg [23:0]           update_row_low;
+    reg [23:0]           update_row_high;
     reg [8:0]            update_count;
     reg [9:0]            update_flags;
 
-    // a record whose writes are still in flight is forwarded to the next flush and blocks emission reads
-    wire head_in_flight      = (flush_stage[2] & (issue_label == head_label)) | (flush_stage[3] & (update_label == head_label));
-    wire candidate_in_flight = (flush_stage[2] & (issue_label == candidate_label)) | (flush_stage[3] & (update_label == candidate_label));
+    // a flush of the record that the last flush is still writing takes that flush's sums instead
+    // of reading. when the writing flush started four cycles earlier, behind another flush, the new
+    // one waits a cycle instead. emission never reads a record with writes in flight
+    wire head_recent = (flush_stage[2] & (issue_label == head_label)) | (flush_stage[3] & (update_label == head_label));
+    wire head_behind = flush_stage[4] & (update_label == head_label);
+
+    wire candidate_in_flight = (flush_stage[2] & (issue_label == candidate_label)) |
+                               ((flush_stage[3] | flush_stage[4]) & (update_label == candidate_label));
 
     wire slot_free   = ~flush_stage[1] & ~emit_stage[1];
-    wire flush_start = slot_free & ~queue_empty;
+    wire flush_start = slot_free & ~queue_empty & ~head_behind;
     wire emit_start  = slot_free & queue_empty & emit_active & ~emit_settling & candidate_valid & ~candidate_in_flight;
     wire slot_start  = flush_start | emit_start;
-    wire head_reads  = ~head_first & ~head_in_flight;
+    wire head_reads  = ~head_first & ~head_recent;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write <= 2'd0;
             queue_read  <= 2'd0;
             queue_count <= 3'd0;
-            flush_stage <= 4'd0;
-            emit_stage  <= 4'd0;
+            flush_stage <= 5'd0;
+            emit_stage  <= 5'd0;
         end else begin
             queue_write <= queue_write + {1'b0, flush_valid};
             queue_read  <= queue_read + {1'b0, flush_start};
             queue_count <= queue_count + {2'd0, flush_valid} - {2'd0, flush_start};
-            flush_stage <= {flush_stage[3:1], flush_start};
-            emit_stage  <= {emit_stage[3:1], emit_start};
+            flush_stage <= {flush_stage[4:1], flush_start};
+            emit_stage  <= {emit_stage[4:1], emit_start};
         end
     end
 
@@ -148,15 +166,25 @@ module pkf_record_engine #(
 
     always @(posedge issue_clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_reads   <= 1'b0;
-            issue_label   <= {LABEL_BITS{1'b0}};
-            issue_entry   <= 76'd0;
-            issue_forward <= 1'b0;
+            issue_reads      <= 1'b0;
+            issue_label      <= {LABEL_BITS{1'b0}};
+            issue_forward    <= 1'b0;
+            issue_first      <= 1'b0;
+            issue_column_sum <= 28'd0;
+            issue_intensity  <= 20'd0;
+            issue_row        <= 8'd0;
+            issue_count      <= 9'd0;
+            issue_flags      <= 10'd0;
         end else begin
-            issue_reads   <= emit_start | head_reads;
-            issue_label   <= emit_start ? candidate_label : head_label;
-            issue_entry   <= head[75:0];
-            issue_forward <= head_in_flight;
+            issue_reads      <= emit_start | head_reads;
+            issue_label      <= emit_start ? candidate_label : head_label;
+            issue_forward    <= head_recent;
+            issue_first      <= head_first;
+            issue_column_sum <= head_column_sum;
+            issue_intensity  <= head_intensity;
+            issue_row        <= head_row;
+            issue_count      <= head_count;
+            issue_flags      <= head_flags;
         end
     end
 
@@ -168,6 +196,7 @@ module pkf_record_engine #(
         .gated_clk   (update_clk)
     );
 
+    // the row sum is row times intensity, formed over two stages
     always @(posedge update_clk or negedge rst_n) begin
         if (!rst_n) begin
             update_label      <= {LABEL_BITS{1'b0}};
@@ -175,30 +204,156 @@ module pkf_record_engine #(
             update_forward    <= 1'b0;
             update_column_sum <= 28'd0;
             update_intensity  <= 20'd0;
-            update_row_sum    <= 28'd0;
+            update_row_low    <= 24'd0;
+            update_row_high   <= 24'd0;
             update_count      <= 9'd0;
             update_flags      <= 10'd0;
         end else begin
             update_label      <= issue_label;
-            update_first      <= issue_entry[75];
+            update_first      <= issue_first;
             update_forward    <= issue_forward;
-            update_column_sum <= issue_entry[27:0];
-            update_intensity  <= issue_entry[47:28];
-            update_row_sum    <= issue_entry[55:48] * issue_entry[47:28];
-            update_count      <= issue_entry[64:56];
-            update_flags      <= issue_entry[74:65];
+            update_column_sum <= issue_column_sum;
+            update_intensity  <= issue_intensity;
+            update_row_low    <= issue_row[3:0] * issue_intensity;
+            update_row_high   <= issue_row[7:4] * issue_intensity;
+            update_count      <= issue_count;
+            update_flags      <= issue_flags;
         end
     end
 
+    // record adder operands, chosen one cycle ahead so that they start at flop outputs
+    reg [63:0] previous_first;
+    reg [63:0] previous_second;
+    reg [63:0] sum_first;
+    reg [63:0] sum_second;
+
+    reg second_word;
+    reg use_read;
+    reg use_previous_first;
+    reg use_previous_second;
+    reg add_flush_first;
+    reg add_flush_second;
+    reg add_sum_first;
+    reg add_sum_second;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_word         <= 1'b0;
+            use_read            <= 1'b0;
+            use_previous_first  <= 1'b0;
+            use_previous_second <= 1'b0;
+            add_flush_first     <= 1'b0;
+            add_flush_second    <= 1'b0;
+            add_sum_first       <= 1'b0;
+            add_sum_second      <= 1'b0;
+        end else begin
+            second_word         <= flush_stage[3] | emit_stage[3];
+            use_read            <= emit_stage[2] | emit_stage[3] | (flush_stage[2] & issue_reads) | (flush_stage[3] & ~update_first & ~update_forward);
+            use_previous_first  <= flush_stage[2] & issue_forward & ~issue_first;
+            use_previous_second <= flush_stage[3] & update_forward & ~update_first;
+            add_flush_first     <= flush_stage[2];
+            add_flush_second    <= flush_stage[3];
+            add_sum_first       <= emit_stage[2] & ~emit_first_stage[2];
+            add_sum_second      <= emit_stage[3] & ~emit_first_stage[3];
+        end
+    end
+
+    reg [27:0] row_sum;
+
+    wire row_sum_clk;
+    pkf_clock_gate u_row_sum_gate (
+        .clk         (clk),
+        .enable      (flush_stage[3]),
+        .test_enable (scan_en),
+        .gated_clk   (row_sum_clk)
+    );
+
+    always @(posedge row_sum_clk or negedge rst_n) begin
+        if (!rst_n)
+            row_sum <= 28'd0;
+        else
+            row_sum <= {4'd0, update_row_low} + {update_row_high, 4'd0};
+    end
+
+    wire [63:0] read_word;
+    wire [63:0] flush_addend_first  = {8'd0, update_intensity, 8'd0, update_column_sum};
+    wire [63:0] flush_addend_second = {1'b0, update_flags, 8'd0, update_count, 8'd0, row_sum};
+
+    wire [63:0] stored = ({64{use_read}} & read_word) |
+                         ({64{use_previous_first}} & previous_first) |
+                         ({64{use_previous_second}} & previous_second);
+    wire [63:0] addend = ({64{add_flush_first}} & flush_addend_first) |
+                         ({64{add_flush_second}} & flush_addend_second) |
+                         ({64{add_sum_first}} & sum_first) |
+                         ({64{add_sum_second}} & sum_second);
+
+    // first adder stage: the low halves of both fields (bits 17:0 and 49:36)
+    reg        carry_second_word;
+    reg [17:0] carry_low_sum;
+    reg        carry_low;
+    reg [13:0] carry_middle_sum;
+    reg        carry_middle;
+    reg [17:0] carry_stored_low;
+    reg [17:0] carry_addend_low;
+    reg [13:0] carry_stored_top;
+    reg [13:0] carry_addend_top;
+
+    wire [18:0] low_half    = {1'b0, stored[17:0]} + {1'b0, addend[17:0]};
+    wire [14:0] middle_half = {1'b0, stored[49:36]} + {1'b0, addend[49:36]};
+
+    wire carry_clk;
+    pkf_clock_gate u_carry_gate (
+        .clk         (clk),
+        .enable      (flush_stage[3] | flush_stage[4] | emit_stage[3] | emit_stage[4]),
+        .test_enable (scan_en),
+        .gated_clk   (carry_clk)
+    );
+
+    always @(posedge carry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carry_second_word <= 1'b0;
+            carry_low_sum     <= 18'd0;
+            carry_low         <= 1'b0;
+            carry_middle_sum  <= 14'd0;
+            carry_middle      <= 1'b0;
+            carry_stored_low  <= 18'd0;
+            carry_addend_low  <= 18'd0;
+            carry_stored_top  <= 14'd0;
+            carry_addend_top  <= 14'd0;
+        end else begin
+            carry_second_word <= second_word;
+            carry_low_sum     <= low_half[17:0];
+            carry_low         <= low_half[18];
+            carry_middle_sum  <= middle_half[13:0];
+            carry_middle      <= middle_half[14];
+            carry_stored_low  <= stored[35:18];
+            carry_addend_low  <= addend[35:18];
+            carry_stored_top  <= stored[63:50];
+            carry_addend_top  <= addend[63:50];
+        end
+    end
+
+    // second adder stage: the high halves, with frame and flags of the second word kept out of the carry
+    wire [17:0] low_top    = carry_stored_low + carry_addend_low + {17'd0, carry_low};
+    wire [13:0] top_sum    = carry_stored_top + carry_addend_top + {13'd0, carry_middle};
+    wire [13:0] top_second = {carry_stored_top[13:3] | carry_addend_top[13:3], top_sum[2:0]};
+    wire [63:0] word_sum   = {carry_second_word ? top_second : top_sum, carry_middle_sum, low_top, carry_low_sum};
+
     // record memory, u_ram_lo holds bits 31:0
+    reg [LABEL_BITS-1:0] write_label;
+
+    always @(posedge carry_clk or negedge rst_n) begin
+        if (!rst_n)
+            write_label <= {LABEL_BITS{1'b0}};
+        else
+            write_label <= update_label;
+    end
+
     wire [LABEL_BITS-1:0] port_a_label = slot_free ? (flush_start ? head_label : candidate_label) : issue_label;
     wire [7:0]            port_a_addr  = {port_a_label, ~slot_free};
     wire                  port_a_read  = (flush_start & head_reads) | emit_start | (~slot_free & issue_reads);
-    wire [7:0]            port_b_addr  = {update_label, flush_stage[4]};
-    wire                  port_b_write = flush_stage[3] | flush_stage[4];
-
-    wire [63:0] read_word;
-    wire [63:0] word_sum;
+    wire [7:0]            port_b_addr  = {write_label, flush_stage[5]};
+    wire                  port_b_write = flush_stage[4] | flush_stage[5];
 
     pkf_sram_2p_256x32 u_ram_lo (
         .clk       (clk),
@@ -238,47 +393,18 @@ module pkf_record_engine #(
         .b_rdata   ()
     );
 
-    // record adder, shared by flushes and emission
-    reg [63:0] previous_first;
-    reg [63:0] previous_second;
-    reg [63:0] sum_first;
-    reg [63:0] sum_second;
-
-    wire second_word = flush_stage[4] | emit_stage[4];
-    wire from_flush  = flush_stage[3] | flush_stage[4];
-
-    wire [63:0] previous_word = second_word ? previous_second : previous_first;
-    wire [63:0] stored = ~from_flush    ? read_word :
-                         update_first   ? 64'd0 :
-                         update_forward ? previous_word :
-                                          read_word;
-
-    wire [63:0] flush_addend_first  = {8'd0, update_intensity, 8'd0, update_column_sum};
-    wire [63:0] flush_addend_second = {1'b0, update_flags, 8'd0, update_count, 8'd0, update_row_sum};
-    wire [63:0] flush_addend = second_word ? flush_addend_second : flush_addend_first;
-    wire        emit_opens   = second_word ? emit_first_stage[4] : emit_first_stage[3];
-    wire [63:0] emit_addend  = emit_opens ? 64'd0 : second_word ? sum_second : sum_first;
-    wire [63:0] addend = from_flush ? flush_addend : emit_addend;
-
-    // the second word keeps frame and flags out of the carry chain
-    wire [35:0] low_sum    = stored[35:0] + addend[35:0];
-    wire [17:0] middle_sum = {1'b0, stored[52:36]} + {1'b0, addend[52:36]};
-    wire [10:0] top_sum    = second_word ? (stored[63:53] | addend[63:53])
-                                         : (stored[63:53] + addend[63:53] + {10'd0, middle_sum[17]});
-
-    assign word_sum = {top_sum, middle_sum[16:0], low_sum};
-
+    // sums of the last flush, forwarded to the next one
     wire previous_first_clk;
     wire previous_second_clk;
     pkf_clock_gate u_previous_first_gate (
         .clk         (clk),
-        .enable      (flush_stage[3]),
+        .enable      (flush_stage[4]),
         .test_enable (scan_en),
         .gated_clk   (previous_first_clk)
     );
     pkf_clock_gate u_previous_second_gate (
         .clk         (clk),
-        .enable      (flush_stage[4]),
+        .enable      (flush_stage[5]),
         .test_enable (scan_en),
         .gated_clk   (previous_second_clk)
     );
@@ -301,11 +427,11 @@ module pkf_record_engine #(
     reg [LABELS-1:0] pending;
     reg [LABELS-1:0] pending_enable;
 
-    wire [LABELS-1:0] current = {{(LABELS-1){1'b0}}, 1'b1} << emit_root;
+    wire [LABELS-1:0] current   = {{(LABELS-1){1'b0}}, 1'b1} << emit_root;
     wire              root_done = emit_start & candidate_last;
-    wire [LABELS-1:0] closing = close_valid ? close_roots : {LABELS{1'b0}};
-    wire [LABELS-1:0] emitted = root_done ? current : {LABELS{1'b0}};
-    wire [LABELS-1:0] waiting = emit_active ? (pending & ~current) : pending;
+    wire [LABELS-1:0] closing   = close_valid ? close_roots : {LABELS{1'b0}};
+    wire [LABELS-1:0] emitted   = root_done ? current : {LABELS{1'b0}};
+    wire [LABELS-1:0] waiting   = emit_active ? (pending & ~current) : pending;
 
     wire pending_clk;
     pkf_clock_gate u_pending_gate (
@@ -355,8 +481,8 @@ module pkf_record_engine #(
         end
     endgenerate
 
-    // emission: the next root is taken when the last label of the current one is issued, so reads of
-    // consecutive peaks follow back to back and the candidate follows the new root after one settling cycle
+    // the next root is taken when the last label of the current one is issued, so the reads of
+    // consecutive peaks follow back to back. the candidate follows a new root one cycle later
     wire take_root = (~emit_active | root_done) & waiting_found[1];
 
     always @(posedge clk or negedge rst_n) begin
@@ -367,14 +493,14 @@ module pkf_record_engine #(
             candidate_valid  <= 1'b0;
             candidate_last   <= 1'b0;
             candidate_label  <= {LABEL_BITS{1'b0}};
-            emit_first_stage <= 4'd0;
-            emit_push_stage  <= 4'd0;
+            emit_first_stage <= 3'd0;
+            emit_push_stage  <= 5'd0;
         end else begin
             candidate_valid  <= match_found[1];
             candidate_last   <= ~match_several[1];
             candidate_label  <= match_index[1];
-            emit_first_stage <= {emit_first_stage[3:1], emit_start & emit_first};
-            emit_push_stage  <= {emit_push_stage[3:1], root_done & pending_enable[emit_root]};
+            emit_first_stage <= {emit_first_stage[2:1], emit_start & emit_first};
+            emit_push_stage  <= {emit_push_stage[4:1], root_done & pending_enable[emit_root]};
             emit_settling    <= take_root;
             if (take_root)
                 emit_active <= 1'b1;
@@ -408,17 +534,18 @@ module pkf_record_engine #(
             emit_root <= waiting_index[1];
     end
 
+    // peak sums
     wire sum_first_clk;
     wire sum_second_clk;
     pkf_clock_gate u_sum_first_gate (
         .clk         (clk),
-        .enable      (emit_stage[3]),
+        .enable      (emit_stage[4]),
         .test_enable (scan_en),
         .gated_clk   (sum_first_clk)
     );
     pkf_clock_gate u_sum_second_gate (
         .clk         (clk),
-        .enable      (emit_stage[4]),
+        .enable      (emit_stage[5]),
         .test_enable (scan_en),
         .gated_clk   (sum_second_clk)
     );
@@ -444,7 +571,7 @@ module pkf_record_engine #(
         if (!rst_n)
             peak_ready <= 1'b0;
         else
-            peak_ready <= emit_stage[4] & emit_push_stage[4];
+            peak_ready <= emit_stage[5] & emit_push_stage[5];
     end
 
     assign emit_busy   = emit_active;

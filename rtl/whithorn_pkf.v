@@ -1,5 +1,5 @@
 module whithorn_pkf #(
-    parameter LABELS = 128
+    parameter LABELS = 64
 ) (
     // clocks and resets
     input  wire        clk,
