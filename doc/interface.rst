@@ -200,8 +200,8 @@ The slave accepts one write and one read at a time. A write is accepted when ``s
    * - 0x08
      - ``SIGMA_BRIGHT``
      - RW
-     - 0x00000060
-     - Bits 7:0, bright threshold in sigma, unsigned 4.4 (reset 6.0)
+     - 0x00000040
+     - Bits 7:0, bright threshold in sigma, unsigned 4.4 (reset 4.0)
    * - 0x0C
      - ``SIGMA_STRONG``
      - RW

@@ -49,7 +49,7 @@ Bright and strong
    * - strong
      - Saturated, or not bad and *x* ≥ ``MIN_COUNT`` and either the pass-2 window holds fewer than two eligible pixels and the pixel is bright, or the pass-2 window holds two or more and the pass-2 test passes with ``SIGMA_STRONG``.
 
-Pass 2 uses the pass-1 bright flags of every pixel in its window. Each frame is processed with the configuration copied at its start (see the interface description).
+Pass 2 uses the pass-1 bright flags of every pixel in its window. Because the centre is in its own window, the excess of an unsaturated pixel can never reach more than sqrt(*n* − 1) sigma, which is 4.9 for a full window and 2.8 in a frame corner. A threshold above that marks only saturated pixels, which is why ``SIGMA_BRIGHT`` resets to 4.0. Each frame is processed with the configuration copied at its start (see the interface description).
 
 Peaks
 ^^^^^

@@ -130,7 +130,7 @@ module pkf_regs (
 
     always @(posedge sigma_bright_clk or negedge rst_n) begin
         if (!rst_n) begin
-            sigma_bright <= 8'h60;
+            sigma_bright <= 8'h40;
         end else begin
             sigma_bright <= s_axil_wdata[7:0];
         end
