@@ -881,31 +881,43 @@ module whithorn_pkf_tb;
     endtask
 
     // core reset in mid-traffic
-    task automatic core_reset(input int cycles, input int mode, input bit take_beat, input bit read_during);
+    task automatic core_reset(input int cycles, input int mode, input bit take_beat, input bit read_during,
+                              input bit streaming);
         int waited;
         logic [31:0] value;
         int ended;
 
         ended = segment;
-        if (take_beat) begin
-            // take the first beat of a waiting peak, then reset before its second
-            tready_mode = TREADY_HELD;
-            m_peak_tready = 1'b0;
-            waited = 0;
-            drive(1'b0, 16'h0);
-            while (!(m_peak_tvalid === 1'b1 && m_peak_tlast === 1'b0)) begin
-                if (++waited > 4000)
-                    fail("no peak waiting for a reset between its two beats");
+        if (streaming) begin
+            // transfers run on into the reset, so the output register takes a valid pixel at the
+            // edge where the reset acts, and must still read invalid after that edge
+            drive(1'b1, {2'b01, 14'($urandom)}, 1'b1);
+            rst_n = 1'b0;
+            drive(1'b1, {2'b01, 14'($urandom)}, 1'b1);
+            @(negedge clk);
+            if (m_axis_tvalid !== 1'b1)
+                fail("the pixel output was not valid in the cycle before the core reset acts");
+        end else begin
+            if (take_beat) begin
+                // take the first beat of a waiting peak, then reset before its second
+                tready_mode = TREADY_HELD;
+                m_peak_tready = 1'b0;
+                waited = 0;
+                drive(1'b0, 16'h0);
+                while (!(m_peak_tvalid === 1'b1 && m_peak_tlast === 1'b0)) begin
+                    if (++waited > 4000)
+                        fail("no peak waiting for a reset between its two beats");
+                    drive(1'b0, 16'h0);
+                end
+                m_peak_tready = 1'b1;
+                drive(1'b0, 16'h0);
+                m_peak_tready = 1'b0;
+            end else begin
                 drive(1'b0, 16'h0);
             end
-            m_peak_tready = 1'b1;
-            drive(1'b0, 16'h0);
-            m_peak_tready = 1'b0;
-        end else begin
+            rst_n = 1'b0;
             drive(1'b0, 16'h0);
         end
-        rst_n = 1'b0;
-        drive(1'b0, 16'h0);
 
         // transfers while in reset must all be discarded
         tready_mode = TREADY_RANDOM;
@@ -1031,7 +1043,7 @@ module whithorn_pkf_tb;
                     axil_drive_point();
                     expect_read(word[39:32], word[31:0]);
                 end
-                OP_CORE_RESET: core_reset(int'(word[31:0]), int'(word[35:32]), word[36], word[37]);
+                OP_CORE_RESET: core_reset(int'(word[31:0]), int'(word[35:32]), word[36], word[37], word[38]);
                 OP_AXIL_RESET: begin
                     wait (!axil_busy);
                     axil_busy = 1'b1;

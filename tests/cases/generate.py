@@ -235,6 +235,11 @@ class Run:
         for name in ("FRAME_COUNT", "FRAMING_COUNT", "OVERFLOW_COUNT", "PEAK_COUNT", "DROP_COUNT", "STATUS"):
             self.read(name)
 
+    # every unlisted word address, with varied low bits, reads zero beside non-zero counters
+    def unlisted(self):
+        for address in range(0x2C, 0x100, 4):
+            self.read(address | address >> 2 & 3)
+
     # link, resets and the rest
 
     def tready(self, mode):
@@ -246,9 +251,11 @@ class Run:
         self.words.append(pkf.OP_ALIGN << 60 | phase)
         self.cycles += 2
 
-    def core_reset(self, cycles, mode=pkf.PEAKS_EXACT, take_beat=False, read_during=False):
+    # bit 38 keeps transfers running into the reset
+    def core_reset(self, cycles, mode=pkf.PEAKS_EXACT, take_beat=False, read_during=False, streaming=False):
         self.modes.append(mode)
-        word = pkf.OP_CORE_RESET << 60 | int(read_during) << 37 | int(take_beat) << 36 | mode << 32 | cycles
+        word = pkf.OP_CORE_RESET << 60 | int(streaming) << 38 | int(read_during) << 37 | int(take_beat) << 36
+        word |= mode << 32 | cycles
         self.words.append(word)
         self.call("core_reset")
         self.cycles += cycles + 40 + (2000 if take_beat else 0)
@@ -405,8 +412,10 @@ def reset_core():
     run.read("MIN_COUNT")
     run.counters()
 
-    # a long reset with a counter read inside it, then a start of frame in the first cycle after it
-    run.core_reset(40, read_during=True)
+    # pixels running into a long reset with a counter read inside it, then a start of frame
+    # in the first cycle after it
+    run.pixels(diffraction(run.rng, rows=12, spots=40), (0, 0), (9, 140))
+    run.core_reset(40, pkf.PEAKS_SUBSET, read_during=True, streaming=True)
     run.frame(diffraction(run.rng, rows=18, spots=50), rows=18)
     run.flush()
     run.idle(DRAIN)
@@ -476,6 +485,7 @@ def backpressure():
     run.idle(300)
     run.read("PEAK_COUNT", 8)
     run.read("DROP_COUNT", dropped)
+    run.unlisted()
     run.write("STATUS", pkf.STATUS_DROP)
     run.read("STATUS", pkf.STATUS_FRAMING)
     run.end(pkf.PEAKS_DROPPED)
@@ -508,6 +518,7 @@ def overflow():
     run.flush()
     run.idle(DRAIN)
     run.counters()
+    run.unlisted()
     run.end()
     return run
 
@@ -535,8 +546,58 @@ def framing():
     run.flush()
     run.idle(DRAIN)
     run.counters()
+    run.unlisted()
     run.end()
     return run
+
+
+def label_bands(rng):
+    """Three bands that each hold most of the label pool in open multi-row peaks, starting from an empty pool."""
+    canvas = Canvas(rng)
+
+    # lines take labels 0 to 21 and probes 22 to 43. the pixel east of each probe's second-row run
+    # sees the line beyond it, whose label is smaller, so no background pixel of that row carries
+    # the probe's label, and the probe must still stay open for its third row
+    for index in range(22):
+        column = 2 + 6 * index
+        canvas.line(4, column + 3, 7, column + 3)
+        canvas.dot(5, column)
+        canvas.line(6, column - 1, 6, column + 1)
+        canvas.dot(7, column)
+
+    # lines take 0 to 21, then U and V shapes whose right arms start a row above their left
+    # arms, so the left arms take 42 to 61 and merge into the smaller right arms
+    for column in range(0, 44, 2):
+        canvas.line(12, column, 17, column)
+    column = 46
+    for index in range(20):
+        if index % 3 == 2:
+            depth = 2 + index % 2
+            canvas.line(14, column, 14 + depth, column + depth)
+            canvas.line(13, column + 2 * depth + 1, 13 + depth, column + depth + 1)
+            column += 2 * depth + 3
+        else:
+            width = 2 + index % 4
+            bottom = 15 + index % 4
+            canvas.line(14, column, bottom, column)
+            canvas.line(13, column + width, bottom, column + width)
+            canvas.line(bottom, column, bottom, column + width)
+            column += width + 3
+
+    # lines take 0 to 39, and shapes with both arms in one row take 40 to 61, the left arm winning
+    for column in range(0, 80, 2):
+        canvas.line(26, column, 31, column)
+    column = 82
+    for index in range(11):
+        if index % 2:
+            depth = 2 + index % 3
+            canvas.v_shape(27, column, depth)
+            column += 2 * depth + 3
+        else:
+            width = 2 + index % 5
+            canvas.u_shape(27, column, 1 + index % 4, width)
+            column += width + 3
+    return canvas.image
 
 
 def merges():
@@ -620,6 +681,7 @@ def merges():
     third.spiral(8, 60, 18)
     third.blob(10, 120, 16, 50, 0.42)
     run.frame(third.image, rows=32)
+    run.frame(label_bands(run.rng), rows=36)
 
     run.flush()
     run.idle(DRAIN)
