@@ -1,0 +1,66 @@
+CHECKS_OUT := build/checks
+CHECKS_DESIGN := build/whithorn_pkf
+
+# netlists for the reset check, and the database and chain report for the scan check
+RESET_NETLISTS ?= $(CHECKS_DESIGN)/synth.v
+SCAN_SOURCE ?= $(CHECKS_DESIGN)/detail_place.odb
+SCAN_REPORT ?= $(CHECKS_DESIGN)/reports/scan_chains.rpt
+TARGETS_ODB ?= $(CHECKS_DESIGN)/detail_place.odb
+TARGETS_FLOORPLAN_ODB ?= $(CHECKS_DESIGN)/floorplan.odb
+TARGETS_CORNERS ?= slow fast
+TARGETS_SPEF_slow ?=
+TARGETS_SPEF_fast ?=
+export TARGETS_SPEF_slow TARGETS_SPEF_fast
+
+OPENROAD_LOG_FILTER := awk '/^Targets at/ { shown = 1 } shown || /^TARGETS FAIL|^Error/'
+
+.PHONY: checks checks-fault reset-check reset-check-fault scan-check scan-check-fault targets-report targets-report-fault
+
+checks: reset-check scan-check targets-report
+
+checks-fault: reset-check-fault scan-check-fault targets-report-fault
+
+reset-check:
+	scripts/reset_sim.sh rtl
+	@for netlist in $(RESET_NETLISTS); do scripts/reset_sim.sh $$netlist || exit 1; done
+
+scan-check:
+	scripts/scan_shift.sh $(SCAN_SOURCE) $(SCAN_REPORT)
+
+# each corner in a session of its own, both run before the verdict
+targets-report:
+	@mkdir -p $(CHECKS_OUT)/targets
+	@status=0; \
+	for corner in $(TARGETS_CORNERS); do \
+	    CORNER=$$corner TARGETS_ODB=$(TARGETS_ODB) TARGETS_FLOORPLAN_ODB=$(TARGETS_FLOORPLAN_ODB) openroad -exit -no_init scripts/report_targets.tcl \
+	        > $(CHECKS_OUT)/targets/$$corner.log 2>&1 || status=1; \
+	    $(OPENROAD_LOG_FILTER) $(CHECKS_OUT)/targets/$$corner.log; \
+	done; \
+	exit $$status
+
+# Each fault target passes only when its check fails on the planted fault.
+reset-check-fault:
+	@mkdir -p $(CHECKS_OUT)/reset
+	@scripts/reset_sim.sh --fault > $(CHECKS_OUT)/reset/fault.txt; status=$$?; \
+	cat $(CHECKS_OUT)/reset/fault.txt; \
+	test $$status -ne 0 && grep -q '^m_peak_tvalid unknown' $(CHECKS_OUT)/reset/fault.txt \
+	    && echo "the reset check finds the planted fault"
+
+scan-check-fault:
+	@mkdir -p $(CHECKS_OUT)/scan
+	@scripts/scan_shift.sh $(SCAN_SOURCE) $(SCAN_REPORT) --fault > $(CHECKS_OUT)/scan/fault.txt; status=$$?; \
+	cat $(CHECKS_OUT)/scan/fault.txt; \
+	test $$status -ne 0 && grep -q '^SCAN CHECK FAIL chain' $(CHECKS_OUT)/scan/fault.txt \
+	    && echo "the scan check finds the planted fault"
+
+targets-report-fault:
+	@mkdir -p $(CHECKS_OUT)/targets
+	@cp constraints/whithorn_pkf.sdc $(CHECKS_OUT)/targets/fault.sdc
+	@echo 'set_multicycle_path 2 -setup -from [get_cells u_pixel_in.en_reg]' >> $(CHECKS_OUT)/targets/fault.sdc
+	@echo 'set_false_path -to [get_pins {u_labeler.u_merge_table.table_root[0]_reg/D}]' >> $(CHECKS_OUT)/targets/fault.sdc
+	@CORNER=slow TARGETS_ODB=$(TARGETS_ODB) TARGETS_FLOORPLAN_ODB=$(TARGETS_FLOORPLAN_ODB) TARGETS_SDC=$(CHECKS_OUT)/targets/fault.sdc \
+	    openroad -exit -no_init scripts/report_targets.tcl > $(CHECKS_OUT)/targets/fault.log 2>&1; status=$$?; \
+	$(OPENROAD_LOG_FILTER) $(CHECKS_OUT)/targets/fault.log; \
+	test $$status -ne 0 && grep -q '^en exceptions .*FAIL$$' $(CHECKS_OUT)/targets/fault.log \
+	    && grep -q '^broadcast exceptions .*FAIL$$' $(CHECKS_OUT)/targets/fault.log \
+	    && echo "the targets report finds the planted exceptions"
