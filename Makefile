@@ -5,13 +5,17 @@ TOP := whithorn_pkf
 CONFIG := signoff/$(TOP).toml
 BUILD := build/$(TOP)
 
-.PHONY: all test bench mutants coverage early floorplan-check ci signoff cases clean
+.PHONY: all test function bench mutants coverage early floorplan-check ci signoff cases clean
 
 all: detail_place
 
 -include flow/flow.mk
+include scripts/checks.mk
 
-# testbench on the RTL, with the lock and design checks
+# testbench, mutants and coverage on the RTL, with the lock and design checks
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
@@ -29,7 +33,7 @@ floorplan-check: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # what CI runs on every landing
-test: bench mutants place early floorplan-check
+test: function place early floorplan-check
 
 ci: test
 

@@ -359,38 +359,24 @@ module pkf_record_engine #(
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .advance   (1'b1),
         .a_request (port_a_read),
-        .a_write   (1'b0),
         .a_addr    (port_a_addr),
-        .a_wdata   (32'd0),
-        .a_wmask   (32'd0),
         .a_rdata   (read_word[31:0]),
         .b_request (port_b_write),
-        .b_write   (1'b1),
         .b_addr    (port_b_addr),
-        .b_wdata   (word_sum[31:0]),
-        .b_wmask   (32'hffffffff),
-        .b_rdata   ()
+        .b_wdata   (word_sum[31:0])
     );
 
     pkf_sram_2p_256x32 u_ram_hi (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .advance   (1'b1),
         .a_request (port_a_read),
-        .a_write   (1'b0),
         .a_addr    (port_a_addr),
-        .a_wdata   (32'd0),
-        .a_wmask   (32'd0),
         .a_rdata   (read_word[63:32]),
         .b_request (port_b_write),
-        .b_write   (1'b1),
         .b_addr    (port_b_addr),
-        .b_wdata   (word_sum[63:32]),
-        .b_wmask   (32'hffffffff),
-        .b_rdata   ()
+        .b_wdata   (word_sum[63:32])
     );
 
     // sums of the last flush, forwarded to the next one

@@ -39,3 +39,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# scan ports, and the functional ports while shifting
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "scan_shift"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "scan_shift"]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["scan_shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "m_peak_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 7.3]
+output_ns = [0.0, 7.3]

@@ -1,0 +1,126 @@
+# Sign-off names the mode. The flow names none and leaves scan_en and
+# test_mode free, so that shift paths get repaired along with the functional
+# ones.
+set mode [expr {[info exists ::SIGNOFF_MODE] ? $::SIGNOFF_MODE : "flow"}]
+if {$mode ni {flow func scan_shift}} {
+    error "unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "scan_shift"} {
+    set core_period 40.0
+    set register_period 40.0
+} else {
+    set core_period 7.2727
+    set register_period 14.5454
+}
+
+create_clock -name clk -period $core_period [get_ports clk]
+
+# axil_clk is clk divided by two outside the block, with its rising edges on
+# every second rising edge of clk, so both clocks share an origin and are
+# timed together.
+create_clock -name axil_clk -period $register_period [get_ports axil_clk]
+
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test mode
+if {$mode eq "func"} {
+    # In functional mode every scan flop takes its functional input.
+    set_case_analysis 0 [get_ports scan_en]
+    # In functional mode the reset synchronizers drive the resets.
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "scan_shift"} {
+    # In shift mode every scan flop takes its scan input and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+    # In shift mode the tester drives the resets through the synchronizer bypass.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set register_outside [at_mean_arrival axil_clk]
+
+# pixel in
+set_input_delay {*}$outside -max 2.9 [get_ports s_axis_*]
+set_input_delay {*}$outside -min 0.0 [get_ports s_axis_*]
+
+# pixel out
+set_output_delay {*}$outside -max 2.9 [get_ports m_axis_*]
+set_output_delay {*}$outside -min 0.0 [get_ports m_axis_*]
+
+# peak link
+set peak_inputs [get_ports m_peak_* -filter "direction == input"]
+set peak_outputs [get_ports m_peak_* -filter "direction == output"]
+set_input_delay {*}$outside -max 3.6 $peak_inputs
+set_input_delay {*}$outside -min 0.0 $peak_inputs
+set_output_delay {*}$outside -max 3.6 $peak_outputs
+set_output_delay {*}$outside -min 0.0 $peak_outputs
+
+# register interface
+set register_inputs [get_ports s_axil_* -filter "direction == input"]
+set register_outputs [get_ports s_axil_* -filter "direction == output"]
+set_input_delay {*}$register_outside -max 7.3 $register_inputs
+set_input_delay {*}$register_outside -min 0.0 $register_inputs
+set_output_delay {*}$register_outside -max 7.3 $register_outputs
+set_output_delay {*}$register_outside -min 0.0 $register_outputs
+
+# scan
+# The tester gets a quarter of the period at each end of a chain. Chain 23
+# holds the axil_clk registers and the other chains the clk registers.
+set scan_budget [expr {0.25 * $core_period}]
+set register_scan_budget [expr {0.25 * $register_period}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+    lappend core_scan_in scan_in\[$chain\]
+    lappend core_scan_out scan_out\[$chain\]
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set register_scan_in [get_ports {scan_in[23]}]
+set register_scan_out [get_ports {scan_out[23]}]
+set_input_delay {*}$outside -max $scan_budget $core_scan_in
+set_input_delay {*}$outside -min 0.0 $core_scan_in
+set_output_delay {*}$outside -max $scan_budget $core_scan_out
+set_output_delay {*}$outside -min 0.0 $core_scan_out
+set_input_delay {*}$register_outside -max $register_scan_budget $register_scan_in
+set_input_delay {*}$register_outside -min 0.0 $register_scan_in
+set_output_delay {*}$register_outside -max $register_scan_budget $register_scan_out
+set_output_delay {*}$register_outside -min 0.0 $register_scan_out
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+if {$mode eq "flow"} {
+    # scan_en and test_mode change only at the tester's shift rate, so in the
+    # flow, where both are free, their paths get one shift period
+    set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+}
+
+# resets
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+set_input_delay {*}$register_outside 0.0 [get_ports axil_rst_n]
+
+# rst_n is asynchronous to clk and enters the core's two-flop synchronizer
+# (and, in test mode, every reset pin of the core). Its wire delay stays
+# bounded by one core period instead of being cut.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# The synchronizer resolves any arrival of rst_n, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n]
+
+# axil_rst_n is asynchronous to axil_clk and enters the register file's
+# two-flop synchronizer (and, in test mode, every reset pin of the register
+# file). Its wire delay stays bounded by one core period instead of being cut.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports axil_rst_n]
+# The synchronizer resolves any arrival of axil_rst_n, so it has no hold check.
+set_false_path -hold -from [get_ports axil_rst_n]

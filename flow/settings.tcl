@@ -1,0 +1,86 @@
+set design whithorn_pkf
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/$design"}]
+set reports $out/reports
+
+# kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_cells {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macro_lefs {}
+foreach cell $macro_cells {
+    lappend macro_lefs $kit/sg13g2_sram/lef/$cell.lef
+}
+
+# the kit's fast SRAM view is characterised at -55 C and stands with the cells' -40 C corner
+set corners {
+    slow {cells slow_1p08V_125C macros slow_1p08V_125C}
+    typical {cells typ_1p20V_25C macros typ_1p20V_25C}
+    fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}
+}
+proc corner_libs {corner} {
+    global kit macro_cells corners
+    set views [dict get $corners $corner]
+    set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views cells].lib]
+    foreach cell $macro_cells {
+        lappend libs $kit/sg13g2_sram/lib/${cell}_[dict get $views macros].lib
+    }
+    return $libs
+}
+
+set sdc constraints/whithorn_pkf.sdc
+set threads 4
+
+# synthesis
+set clock_period_ps 7272
+set clock_gate_cell sg13g2_slgcp_1
+# Flops map to dfrbpq_1 alone, whose scan twin is the smallest, and scan
+# flops, clock gates, latches and delay cells come only from later steps.
+set synth_dont_use {
+    sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
+    sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*
+    sg13g2_fill* sg13g2_decap*
+}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set abc_driver sg13g2_buf_4
+set abc_load_ff 10
+
+# floorplan
+set site CoreSite
+set utilization 0.53
+set aspect_ratio 1.4
+set core_margin {10.08 11.34}
+set halo 20.0
+set south_gap 40.0
+set record_channel 100.0
+set record_east_gap 40.0
+set mouth_depth 30.0
+set row_min_width 14.0
+set manufacturing_grid 0.005
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set supply_layer TopMetal1
+
+# power grid
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 150.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# placement
+set place_density 0.58
+set flow_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
+
+# scan
+set scan_chains 24
+set scan_max_length 600
+set scan_reset_ports {rst_n axil_rst_n}
+set scan_axil_chain 23
+
+# global route
+set route_layers Metal2-Metal5
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
