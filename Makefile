@@ -5,7 +5,7 @@ TOP := whithorn_pkf
 CONFIG := signoff/$(TOP).toml
 BUILD := build/$(TOP)
 
-.PHONY: all test function bench mutants coverage early floorplan-check ci signoff cases clean
+.PHONY: all test function bench mutants coverage early floorplan-check floorplan-check-fault ci signoff cases clean
 
 all: detail_place
 
@@ -32,8 +32,13 @@ early: place
 floorplan-check: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
+# the check must fail on a database with one macro turned the wrong way
+floorplan-check-fault: place
+	openroad -exit -no_init scripts/plant_macro_flip.tcl > /dev/null
+	! CHECK_PLACED_ODB=build/checks/macro_flipped.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
 # what CI runs on every landing
-test: function place early floorplan-check
+test: function place early floorplan-check floorplan-check-fault
 
 ci: test
 
