@@ -221,11 +221,11 @@ Consecutive strong pixels with one root accumulate in a run accumulator (pixel c
 Record engine
 ^^^^^^^^^^^^^
 
-Each label owns a 128-bit record at addresses 2*L* and 2*L* + 1 of the two 256x32 macros, used side by side as one 256x64 memory (``u_ram_lo`` holds bits 31:0). The record words have the layout of the two peak beats. A flush of a label whose record is not yet valid is two writes on port B. Any other flush is two reads on port A and two writes on port B, with forwarding between flushes that hit the same record. Merges are not written to memory.
+Each label owns a 128-bit record at addresses 2*L* and 2*L* + 1 of the two 256x32 macros, used side by side as one 256x64 memory (``u_ram_lo`` holds bits 31:0). With 64 labels only the lower 128 addresses are used. The record words have the layout of the two peak beats. A flush of a label whose record is not yet valid is two writes on port B. Any other flush is two reads on port A and two writes on port B, with forwarding between flushes that hit the same record. Merges are not written to memory.
 
 When a peak closes, the records of every allocated label whose entry is the closed root and whose record is valid are read and summed, using the port-A cycles that flushes leave free, and the sum goes to the peak queue. The record engine and the peak queue run on every clock, independent of ``en``.
 
-A pixel causes at most one flush. Flushes average at most one every second enabled cycle, but two can come in consecutive pixels (a root change or a row end followed by a merge). They wait in a queue of four entries, which never overflows, and always take priority over emission. A flush of a record whose previous write-back started four cycles earlier, behind another flush, waits one cycle instead of forwarding. An assertion checks the queue in every simulation. Under a sustained worst pattern, such as 128 one-pixel vertical stripes, flushes take every port cycle, so closed peaks wait, labels return late, and the open-peak limit is what gives.
+A pixel causes at most one flush. Flushes average at most one every second enabled cycle, but two can come in consecutive pixels (a root change or a row end followed by a merge). They wait in a queue of four entries, which never overflows, and always take priority over emission. A flush of a record whose previous write-back started four cycles earlier, behind another flush, waits one cycle instead of forwarding. An assertion checks the queue in every simulation. Under a sustained worst pattern, such as 64 one-pixel vertical stripes, flushes take every port cycle, so closed peaks wait, labels return late, and the open-peak limit is what gives.
 
 Peak queue
 ^^^^^^^^^^
