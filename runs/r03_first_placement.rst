@@ -42,3 +42,29 @@ The worst setup paths are the second stage of the statistics products (T squared
 The record pair first stood flush with the east edge. Global routing then overflowed on 1,739 edges, because nets could not cross the macros in the vertical direction. A 40 um corridor east of the pair removed every overflow, and the pair now stands 40 um in from the edge.
 
 Not yet done at this stage: the clock tree, and timing with extracted parasitics.
+
+The same stages were run again from a clean clone at commit da763ad, whose record-macro wrapper has only the ports the record engine uses (``make detail_place`` after ``.ci/run``): setup WNS +0.024 ns with TNS 0 at the slow corner, hold −0.266 ns at the fast corner, 70,994 cells, 1.170 mm2. ``make targets-report`` on that database gives the enable and broadcast figures below, with ideal clocks and wires estimated from placement, so they are estimates until the clock tree and extraction exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slow corner
+     - Fast corner
+   * - ``en`` loads
+     - 54 sink pins through 9 buffers
+     - same
+   * - ``en`` worst setup, hold
+     - +2.627 ns, +0.971 ns
+     - +5.193 ns, +0.370 ns
+   * - Broadcast loads
+     - 64 of 64 table entries, 384 root bits
+     - same
+   * - Broadcast worst setup, hold
+     - +0.263 ns, +0.734 ns
+     - +4.208 ns, +0.275 ns
+   * - Exceptions touching either
+     - none
+     - none
+
+The enable reaches 54 pins, not the several thousand flops that the requirements name as a risk, because every pipeline bank is behind a clock gate whose enable is ``en``. The gates themselves are the loads that the clock tree must serve in time (see the clock-tree record).

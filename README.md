@@ -14,8 +14,8 @@ Figures come from the runs in `runs/` at the commits named there. Placed timing 
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 7.2727 ns, 220 ps uncertainty, 5% OCV | WNS +0.027 ns, TNS 0 (placed, estimate) | R03, 3a8c13b |
-| Hold at fast corner | 50 ps uncertainty | −0.265 ns before the clock tree and hold repair | R03, 3a8c13b |
+| Core clock, setup at slow corner | 7.2727 ns, 220 ps uncertainty, 5% OCV | WNS +0.024 ns, TNS 0 (placed, estimate) | R03, da763ad |
+| Hold at fast corner | 50 ps uncertainty | −0.266 ns before the clock tree and hold repair | R03, da763ad |
 | Frame rate | at least 2,000 Hz | 2,098.1 Hz (bench `workload`, continuous TVALID) | R02, 64144e8 |
 | Latency | constant, at most 1,056 accepted pixels | 1,054, constant in every run, also with 1 to 64-cycle gaps | R02, 64144e8 |
 | Outline | about 1.4:1, long axis east-west | 2006.4 x 1440.2 um, 1.393:1 | R03, 3a8c13b |
@@ -24,7 +24,7 @@ Figures come from the runs in `runs/` at the commits named there. Placed timing 
 | Size | about 33,000 cells (limit plans 66,000) | 61,538 logic cells with 64 labels | R01, 73984f7 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% (20 of 20) | R02, 64144e8 |
 | Coverage | 90% of lines and branches | passed | R02, 64144e8 |
-| `en` and merge broadcast | plain single-cycle paths, slack and loads at both corners | placed estimates only, no exception on either | R03 |
+| `en` and merge broadcast | plain single-cycle paths, slack and loads at both corners | placed estimates: `en` 54 loads, +2.627 ns setup; broadcast 64 entries, +0.263 ns setup (slow); no exception on either | R03, da763ad |
 | Static IR drop | within 3% per rail | not yet measured | |
 | DRC, LVS, antennas | clean | not yet run | |
 
