@@ -34,8 +34,13 @@ floorplan-check: place
 
 # the check must fail on a database with one macro turned the wrong way
 floorplan-check-fault: place
-	openroad -exit -no_init scripts/plant_macro_flip.tcl > /dev/null
-	! CHECK_PLACED_ODB=build/checks/macro_flipped.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	mkdir -p build/checks
+	openroad -exit -no_init scripts/plant_macro_flip.tcl > build/checks/macro_flipped.log 2>&1
+	@if CHECK_PLACED_ODB=build/checks/macro_flipped.odb openroad -exit -no_init scripts/check_floorplan.tcl >> build/checks/macro_flipped.log 2>&1; then \
+	    echo "floorplan check passed a database with a flipped macro"; exit 1; \
+	fi
+	@grep -q "^FAIL macro .*u_ram3" build/checks/macro_flipped.log || { echo "floorplan check failed, but not on the flipped macro"; exit 1; }
+	@echo "floorplan check caught the flipped macro"
 
 # what CI runs on every landing
 test: function place early floorplan-check floorplan-check-fault

@@ -108,8 +108,10 @@ if {$mode eq "flow"} {
 }
 
 # resets
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
-set_input_delay {*}$register_outside 0.0 [get_ports axil_rst_n]
+# The reset ports count from the clock edge at the pin, not from the tree's
+# mean arrival, because their bound below ignores clock latency at the far end.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock axil_clk 0.0 [get_ports axil_rst_n]
 
 # rst_n is asynchronous to clk and enters the core's two-flop synchronizer
 # (and, in test mode, every reset pin of the core). Its wire delay stays

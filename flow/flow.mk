@@ -10,7 +10,7 @@ OPENROAD := openroad -exit -no_init
 FLOW_TOOLS = $(PDK_ROOT) $(FLOW_HOME) $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version 2>/dev/null | head -1)
 FLOW_COMMON := flow/settings.tcl
 
-.PHONY: synth floorplan scan_replace pdn place detail_place congestion FORCE
+.PHONY: synth floorplan scan_replace pdn place detail_place congestion cts route detail_route final gds FORCE
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -19,6 +19,11 @@ pdn: $(FLOW_OUT)/pdn.odb
 place: $(FLOW_OUT)/place.odb
 detail_place: $(FLOW_OUT)/reports/timing_slow.rpt $(FLOW_OUT)/reports/timing_fast.rpt
 congestion: $(FLOW_OUT)/reports/congestion.rpt
+cts: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/reports/timing_cts_slow.rpt $(FLOW_OUT)/reports/timing_cts_fast.rpt
+route: $(FLOW_OUT)/route.odb $(FLOW_OUT)/reports/timing_route_slow.rpt $(FLOW_OUT)/reports/timing_route_fast.rpt
+detail_route: $(FLOW_OUT)/detail_route.odb $(FLOW_OUT)/reports/timing_detail_route_slow.rpt $(FLOW_OUT)/reports/timing_detail_route_fast.rpt
+final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(FLOW_OUT)/reports/timing_final_slow.rpt $(FLOW_OUT)/reports/timing_final_fast.rpt
+gds: $(FLOW_OUT)/final.gds $(FLOW_OUT)/reports/layout.png
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Its stamp holds a hash of the inputs and is only rewritten when that
@@ -78,5 +83,45 @@ $(FLOW_OUT)/congestion.stamp: $(FLOW_OUT)/detail_place.odb
 $(FLOW_OUT)/congestion.stamp: STAMP_INPUTS = $(FLOW_OUT)/detail_place.odb flow/congestion.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_OUT)/reports/congestion.rpt: $(FLOW_OUT)/congestion.stamp
 	$(call run,congestion,$(OPENROAD) flow/congestion.tcl,$@)
+
+# Timing repair sees both corners at once, setup at the slow one and hold
+# at the fast one.
+$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/detail_place.odb
+$(FLOW_OUT)/cts.stamp: STAMP_INPUTS = $(FLOW_OUT)/detail_place.odb flow/cts.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp
+	$(call run,cts,env CORNERS="slow fast" $(OPENROAD) flow/cts.tcl,$@)
+
+$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/cts.odb
+$(FLOW_OUT)/route.stamp: STAMP_INPUTS = $(FLOW_OUT)/cts.odb flow/route.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
+	$(call run,route,$(OPENROAD) flow/route.tcl,$@)
+
+$(FLOW_OUT)/detail_route.stamp: $(FLOW_OUT)/route.odb
+$(FLOW_OUT)/detail_route.stamp: STAMP_INPUTS = $(FLOW_OUT)/route.odb flow/detail_route.tcl flow/open.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/detail_route.odb: $(FLOW_OUT)/detail_route.stamp
+	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl,$@)
+
+$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/detail_route.odb
+$(FLOW_OUT)/final.stamp: STAMP_INPUTS = $(FLOW_OUT)/detail_route.odb flow/final.tcl flow/scan_report.tcl flow/open.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.stamp
+	$(call run,final,$(OPENROAD) flow/final.tcl,$@)
+$(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/reports/scan_chains.rpt: $(FLOW_OUT)/final.odb ;
+
+$(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/final.odb
+$(FLOW_OUT)/gds.stamp: STAMP_INPUTS = $(FLOW_OUT)/final.def flow/gds.py
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.stamp
+	$(call run,gds,$(PYTHON_EXE) flow/gds.py $(FLOW_OUT)/final.def $@,$@)
+
+$(FLOW_OUT)/reports/layout.png: $(FLOW_OUT)/final.gds flow/picture.py
+	$(call run,picture,$(PYTHON_EXE) flow/picture.py $< $@,$@)
+
+# timing after each stage, each corner in a session of its own
+define stage_timing
+$$(FLOW_OUT)/timing_$(1).stamp: $$(FLOW_OUT)/$(1).odb
+$$(FLOW_OUT)/timing_$(1).stamp: STAMP_INPUTS = $$(FLOW_OUT)/$(1).odb flow/timing.tcl flow/open.tcl constraints/whithorn_pkf.sdc $$(FLOW_COMMON)
+$$(FLOW_OUT)/reports/timing_$(1)_%.rpt: $$(FLOW_OUT)/timing_$(1).stamp
+	$$(call run,timing_$(1)_$$*,env STAGE=$(1) CORNER=$$* $$(OPENROAD) flow/timing.tcl,$$@)
+endef
+$(foreach stage,cts route detail_route final,$(eval $(call stage_timing,$(stage))))
 
 FORCE:

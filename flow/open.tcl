@@ -7,10 +7,21 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 
-# one corner a session
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-foreach lib [corner_libs $corner] {
-    read_liberty $lib
+# One corner a session, except for timing repair, which names the slow
+# corner first in CORNERS.
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    set corner [lindex $::env(CORNERS) 0]
+} else {
+    set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+    foreach lib [corner_libs $corner] {
+        read_liberty $lib
+    }
 }
 
 # a constraint that matches nothing stops the flow

@@ -30,7 +30,7 @@ proc corner_libs {corner} {
 }
 
 set sdc constraints/whithorn_pkf.sdc
-set threads 4
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # synthesis
 set clock_period_ps 7272
