@@ -6,7 +6,7 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 The picture is the detailed placement of run R03 (commit 3a8c13b): row-store macros along the north and south edges, the record pair facing itself at the east end of the central band.
 
-**Status.** The RTL passes its twelve-run testbench, the mutant bars and the coverage bars, and the design is placed on its floorplan with timing met at the slow corner before the clock tree. Clock tree, routing, GDS and the full sign-off have not been run yet, so nothing is signed off.
+**Status.** The RTL passes its twelve-run testbench, the mutant bars and the coverage bars, and the design is placed on its floorplan with timing met at the slow corner before the clock tree. The clock tree is built (R05), but the first global route overflows around the record macros, so detailed routing, GDS and the full sign-off have not been run. Nothing is signed off.
 
 ## Targets
 
@@ -16,6 +16,9 @@ Figures come from the runs in `runs/` at the commits named there. Placed timing 
 |---|---|---|---|
 | Core clock, setup at slow corner | 7.2727 ns, 220 ps uncertainty, 5% OCV | WNS +0.024 ns, TNS 0 (placed, estimate) | R03, da763ad |
 | Hold at fast corner | 50 ps uncertainty | −0.266 ns before the clock tree and hold repair | R03, da763ad |
+| Timing after the clock tree | as above | setup −0.329 ns (TNS −1.674 ns, record engine), hold −0.026 ns (1 endpoint), estimated wires | R05, a42ff0a |
+| Clock insertion | `axil_clk` built to the `clk` insertion delay, macro clocks about 0.5 ns early | `clk` 3.615 ns, `axil_clk` 3.594 ns, macro pins 3.03 to 3.20 ns (slow corner) | R05, a42ff0a |
+| Global route | no overflow | 5,921 overflows, all around the record pair | R05, a42ff0a |
 | Frame rate | at least 2,000 Hz | 2,098.1 Hz (bench `workload`, continuous TVALID) | R02, 64144e8 |
 | Latency | constant, at most 1,056 accepted pixels | 1,054, constant in every run, also with 1 to 64-cycle gaps | R02, 64144e8 |
 | Outline | about 1.4:1, long axis east-west | 2006.4 x 1440.2 um, 1.393:1 | R03, 3a8c13b |
@@ -30,7 +33,8 @@ Figures come from the runs in `runs/` at the commits named there. Placed timing 
 
 ## Open items
 
-- Clock trees, routing, GDS and the whole sign-off run (`make signoff`) are still to be run. `signoff/pending` lists the misses that are known.
+- Global routing overflows in the record-macro channel (R05). The next placement widens the channel and holds the peak queue and register file in the north-east corner. Detailed routing, GDS and the whole sign-off run (`make signoff`) follow. `signoff/pending` lists the misses that are known.
+- Setup after the clock tree misses by 0.329 ns in the record engine's read-add-write path (R05).
 - The design is about twice the 33,000 cells that the requirements estimate, although 7% under the 66,000 that the limits plan (R01).
 - Peak emission order is not specified. The testbench compares peaks as sorted lists.
 
