@@ -22,7 +22,7 @@ congestion: $(FLOW_OUT)/reports/congestion.rpt
 cts: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/reports/timing_cts_slow.rpt $(FLOW_OUT)/reports/timing_cts_fast.rpt
 route: $(FLOW_OUT)/route.odb $(FLOW_OUT)/reports/timing_route_slow.rpt $(FLOW_OUT)/reports/timing_route_fast.rpt
 detail_route: $(FLOW_OUT)/detail_route.odb $(FLOW_OUT)/reports/timing_detail_route_slow.rpt $(FLOW_OUT)/reports/timing_detail_route_fast.rpt
-final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(FLOW_OUT)/reports/timing_final_slow.rpt $(FLOW_OUT)/reports/timing_final_fast.rpt
+final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(FLOW_OUT)/reports/layout.png $(FLOW_OUT)/reports/timing_final_slow.rpt $(FLOW_OUT)/reports/timing_final_fast.rpt
 gds: $(FLOW_OUT)/final.gds $(FLOW_OUT)/reports/layout.png
 
 # A stage runs again when the content of its inputs changes, not their dates.

@@ -1,0 +1,19 @@
+source flow/open.tcl
+read_db $out/route.odb
+
+set_routing_layers -signal $route_layers
+set route_arguments [list -verbose 1]
+
+detailed_route {*}$route_arguments -output_drc $reports/detail_route_drc.rpt
+
+# Diodes added here reopen the router's first passes, so this runs only
+# while check_antennas still finds a net.
+set rounds 0
+while {[check_antennas -report_file $reports/detail_route_antennas.rpt] && $rounds < 2} {
+    repair_antennas sg13g2_antennanp -iterations 5
+    detailed_route {*}$route_arguments -output_drc $reports/detail_route_drc.rpt
+    incr rounds
+}
+check_antennas -report_file $reports/detail_route_antennas.rpt
+
+write_db $out/detail_route.odb

@@ -1,0 +1,14 @@
+source flow/open.tcl
+read_db $out/detail_route.odb
+
+# Plain fill only, because the kit's decap cells break M1.b next to routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_supplies
+check_placement -verbose
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/final.v
+
+source flow/scan_report.tcl
