@@ -54,4 +54,19 @@ The first global route (``set_global_routing_layer_adjustment`` 0.4, 0.3, 0.1 an
 
 Binning the overflow of ``route_congestion.drc`` in 200 um squares puts all of it between x = 1,200 and 2,000 um and y = 400 and 1,000 um, which is the record pair and the channel between their pin edges. The channel holds the record engine, most of the peak queue (1,166 flops, pulled there by its data from the record engine), their clock subtrees and the 64 read and 64 write data pins of each macro, and the corridor east of the pair carries the east-edge signals past it. The rest of the die routes with room to spare (Metal4 and Metal5 are about 10% used).
 
+Timing read on the global route, with wire parasitics estimated from the routing guides, shows how far the detours around the record pair reach:
+
+.. code-block:: text
+
+   corner slow, global route, estimated wires
+   wns -7.578 ns
+   tns -594.957 ns
+   u_record_engine.u_ram_hi.b_wdata_q[0]_reg/D (sg13g2_sdfrbpq_1)    9.90   17.48   -7.58 (VIOLATED)
+   corner fast, global route, estimated wires
+   wns -1.280 ns
+   hold failing endpoints 1220
+   [INFO ANT-0002] Found 139 net violations.
+
+The flow went on into detailed routing on this global route as a trial. Its first iteration still held 16,740 violations at 70% and was stopped with the session, so it gives no figure beyond showing that the overflow has to be removed at placement first.
+
 Next run: a wider channel between the record macros, the peak queue and register file held in the north-east corner by a placement region as the plan places them, and a lower placement density in the channel. The record-engine setup misses are to be read again on that placement. Detailed routing, GDS and the whole sign-off were not run.

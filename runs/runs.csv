@@ -4,4 +4,4 @@ R01,73984f7,synthesis,,,,,,960474,"LABELS=64: 61,538 cells without ABC buffers, 
 R03,3a8c13b,detailed placement,0.027,0.000,-0.265,0,,1168051,"slow setup, fast hold, ideal clocks, estimated wires; global-route look 0 overflow"
 R03,da763ad,detailed placement,0.024,0.000,-0.266,,,1169644,"clean clone after the CI run; en +2.627/+0.971 ns, broadcast +0.263/+0.734 ns (slow setup/hold, estimates)"
 R05,a42ff0a,clock tree,-0.329,-1.674,-0.026,,,1286769,"clk 3.615 ns, axil_clk 3.594 ns mean insertion; estimated wires"
-R05,a42ff0a,global route,,,,5921,,1286769,"overflow all around the record pair; not converged, detailed route not started"
+R05,a42ff0a,global route,-7.578,-594.957,-1.280,5921,,1286769,"overflow all around the record pair; 139 antenna nets; detailed-route trial stopped at 16,740 violations (70% of first iteration)"

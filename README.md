@@ -10,7 +10,7 @@ The picture is the detailed placement of run R03 (commit 3a8c13b): row-store mac
 
 ## Targets
 
-Figures come from the runs in `runs/` at the commits named there. Placed timing uses ideal clocks and estimated wires, so it is an estimate.
+Figures come from the runs in `runs/` at the commits named there. CI (`.ci/run`) passed on a clean clone at commit f4d609b in 18.7 minutes. Placed timing uses ideal clocks and estimated wires, so it is an estimate.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -18,7 +18,7 @@ Figures come from the runs in `runs/` at the commits named there. Placed timing 
 | Hold at fast corner | 50 ps uncertainty | −0.266 ns before the clock tree and hold repair | R03, da763ad |
 | Timing after the clock tree | as above | setup −0.329 ns (TNS −1.674 ns, record engine), hold −0.026 ns (1 endpoint), estimated wires | R05, a42ff0a |
 | Clock insertion | `axil_clk` built to the `clk` insertion delay, macro clocks about 0.5 ns early | `clk` 3.615 ns, `axil_clk` 3.594 ns, macro pins 3.03 to 3.20 ns (slow corner) | R05, a42ff0a |
-| Global route | no overflow | 5,921 overflows, all around the record pair | R05, a42ff0a |
+| Global route | no overflow | 5,921 overflows, all around the record pair; setup −7.578 ns on the detoured record-engine nets | R05, a42ff0a |
 | Frame rate | at least 2,000 Hz | 2,098.1 Hz (bench `workload`, continuous TVALID) | R02, 64144e8 |
 | Latency | constant, at most 1,056 accepted pixels | 1,054, constant in every run, also with 1 to 64-cycle gaps | R02, 64144e8 |
 | Outline | about 1.4:1, long axis east-west | 2006.4 x 1440.2 um, 1.393:1 | R03, 3a8c13b |
