@@ -67,6 +67,8 @@ Timing read on the global route, with wire parasitics estimated from the routing
    hold failing endpoints 1220
    [INFO ANT-0002] Found 139 net violations.
 
-The flow went on into detailed routing on this global route as a trial. Its first iteration still held 16,740 violations at 70% and was stopped with the session, so it gives no figure beyond showing that the overflow has to be removed at placement first.
+The flow went on into detailed routing on this global route as a trial. The full router held 48,613 violations after its first pass and was stopped after 25 minutes. A second trial limited to two passes, with antenna repair skipped, was taken on through fill, ``final.odb``, ``final.v`` and GDS only to exercise those stages. It left 16,553 violations (10,000 shorts, 6,221 spacing, 319 cut spacing, 8,384 of them in the record band) and 94 antenna nets, so its extracted timing (setup +0.997 ns, hold −0.228 ns on 685 endpoints) describes a shorted layout and is not a result.
 
-Next run: a wider channel between the record macros, the peak queue and register file held in the north-east corner by a placement region as the plan places them, and a lower placement density in the channel. The record-engine setup misses are to be read again on that placement. Detailed routing, GDS and the whole sign-off were not run.
+Two clock-tree points were read on this run. The macro taps are aimed at the slow corner only, and at the fast corner the ``u_ram_hi`` tap lands 0.19 ns after its write-data registers, which gives −0.41 ns of hold on ``B_DIN`` before repair and accounts for many of the 3,256 hold buffers, most of them in the congested band. Aiming every tap at both corners, relative to the earliest register of each wrapper, took hold at the tree from −0.41 ns on 735 endpoints to −0.21 ns on 575 in a trial. The ``clk`` registers spread from 3.34 to 3.88 ns, which may break the sign-off rule of 300 ps from the mean at port registers. Both belong in the next tree. The enable then showed +0.847 ns of setup and +0.220 ns of hold with 54 loads, and the broadcast +0.044 ns and +0.203 ns over 384 path ends, on the shorted layout, so these too are estimates.
+
+Next run: a wider channel between the record macros, the peak queue and register file held in the north-east corner as the plan places them, and a lower placement density in the channel. A fence for those two units at densities of 0.58 and 0.63 made global placement diverge (GPL-0307), so the region must leave more room than that. The record-engine setup misses are to be read again on that placement. Detailed routing, GDS and the whole sign-off were not run.
