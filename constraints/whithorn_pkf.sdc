@@ -25,6 +25,13 @@ create_clock -name axil_clk -period $register_period [get_ports axil_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The two clocks come from separate branches of the chip's tree, so paths
+# between them also carry the 300 ps pin skew that the chip must hold.
+foreach {launch capture} {clk axil_clk axil_clk clk} {
+    set_clock_uncertainty -setup 0.52 -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold 0.35 -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

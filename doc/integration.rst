@@ -32,10 +32,12 @@ Clocks
 
 ``clk`` runs at 137.5 MHz. ``axil_clk`` runs at 68.75 MHz and must be divided synchronously from ``clk`` outside the block, with its rising edges aligned to every second rising edge of ``clk`` at the block's pins. The two clocks are timed together inside the block, and data crosses between them without synchronizers, so the chip must hold this alignment. The block's ``axil_clk`` tree is built to the insertion delay of its ``clk`` tree, so the same skew at the pins is seen inside.
 
+The skew between the rising edges of ``clk`` and ``axil_clk`` at the block's pins must stay within ±300 ps at every corner, including the on-chip variation of the chip's two clock branches. The block is signed off with this allowance added to the setup and hold uncertainty of every path between the two clocks (520 ps setup, 350 ps hold). The block's Liberty view describes arcs at its ports and not the register paths between the two clocks inside it, so the chip's timing run does not see these paths, and the chip must check the skew between the two pins explicitly.
+
 Resets
 ------
 
-``rst_n`` and ``axil_rst_n`` are asynchronous inputs, each synchronized inside the block with two stages, so each takes effect two cycles of its clock after the pin changes. Each resets only its own domain. A core reset between the two beats of a peak cuts that peak, so the event builder must discard a first beat that is not followed by a second one with ``m_peak_tlast`` high.
+``rst_n`` and ``axil_rst_n`` are asynchronous inputs, each synchronized inside the block with two stages, so each takes effect two cycles of its clock after the pin changes. Each resets only its own domain. The registers that drive output ports are reset through their data inputs and change one cycle later, three edges after the pin. A core reset between the two beats of a peak cuts that peak, so the event builder must discard a first beat that is not followed by a second one with ``m_peak_tlast`` high.
 
 Streams
 -------

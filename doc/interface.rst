@@ -116,8 +116,8 @@ A start of frame is normally seen on the pixel that follows row 255, column 255.
      - The frame is cut. The pixel starts a new frame at row 0, column 0. One framing error.
    * - ``s_axis_tuser`` less than 1,056 accepted pixels after the previous frame start
      - The marker is ignored and the pixel keeps its position. One framing error.
-   * - No ``s_axis_tuser`` on the pixel after row 255, column 255
-     - The pixel starts a new frame all the same. One framing error.
+   * - No ``s_axis_tuser`` on the transfer after row 255, column 255
+     - That transfer and every later one are discarded until the next transfer with ``s_axis_tuser`` high, which starts a new frame at row 0, column 0, as after a core reset. One framing error.
    * - ``s_axis_tlast`` on a pixel whose column is not 255
      - The marker is ignored. One framing error.
    * - No ``s_axis_tlast`` on a pixel at column 255
@@ -128,7 +128,7 @@ A pixel counts at most one framing error, even when two of these cases meet on i
 Pixel output
 ------------
 
-Every accepted pixel leaves on the pixel output with its bright and strong flags, in input order, with ``m_axis_tdata[13:0]`` equal to the bits received. The output is a delay line counted in accepted pixels. If input transfer *i* + 1,054 is sampled at rising edge *k*, pixel *i* is driven with ``m_axis_tvalid`` high from edge *k* + 1, and the receiver samples it at edge *k* + 2. With ``s_axis_tvalid`` held high, each pixel is therefore sampled at the output 1,056 clock cycles after it was sampled at the input. The last 1,054 pixels of a stream stay inside the block until later pixels push them out, so the source must send at least 1,056 further pixels, or one more frame, at the end of an acquisition.
+Every accepted pixel leaves on the pixel output with its bright and strong flags, in input order, with ``m_axis_tdata[13:0]`` equal to the bits received. The output is a delay line counted in accepted pixels. If input transfer *i* + 1,054 is sampled at rising edge *k*, pixel *i* is driven with ``m_axis_tvalid`` high from edge *k* + 1, and the receiver samples it at edge *k* + 2. With ``s_axis_tvalid`` held high, each pixel is therefore sampled at the output 1,056 clock cycles after it was sampled at the input. The last 1,054 pixels of a stream stay inside the block until later pixels push them out, so the source must send one more frame, or at least 1,056 further pixels that begin with a start of frame, at the end of an acquisition.
 
 ``m_axis_tuser`` and ``m_axis_tlast`` give the output pixel's frame position as the block assigned it. They do not repeat the input markers, so an ignored start of frame or a misplaced end of row is not passed on.
 
@@ -278,7 +278,7 @@ Requests that meet
 Resets
 ------
 
-Each domain has its own reset, synchronized by two stages, so assertion and release take effect two cycles of the domain's clock after the pin changes.
+Each domain has its own reset, synchronized by two stages, so assertion and release take effect two cycles of the domain's clock after the pin changes. The registers that drive output ports take the reset one cycle later, at the next edge of their clock, because they are reset through their data inputs (see the specification).
 
 .. list-table::
    :header-rows: 1

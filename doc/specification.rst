@@ -18,9 +18,9 @@ Window
 
 Both passes use the 5 x 5 window centred on the pixel, within the pixel's own frame. A window position is used only when it lies in the same frame as the centre, within rows 0 to 255 and columns 0 to 255, and the position in the centre's row of the same column lies in the centre's frame too. Window positions in an earlier or later frame are never used, and the window never wraps from one row to the next. The second condition matters only near the end of a frame cut short in mid-row. There, the columns past the last pixel of the cut frame are left out whole, including their upper rows, which do belong to the frame.
 
-For each centre and each pass, with the sums taken over the eligible pixels of the window, the centre included when it is eligible:
+For each centre and each pass, with the sums taken over the eligible pixels of the window other than the centre itself:
 
-- *n*, the number of eligible pixels (0 to 25)
+- *n*, the number of eligible pixels (0 to 24)
 - *S*, the sum of their counts (17 bits)
 - *Q*, the sum of their squared counts (29 bits)
 
@@ -47,9 +47,9 @@ Bright and strong
    * - bright
      - Saturated, or not bad and the pass-1 test passes with ``SIGMA_BRIGHT``.
    * - strong
-     - Saturated, or not bad and *x* ≥ ``MIN_COUNT`` and either the pass-2 window holds fewer than two eligible pixels and the pixel is bright, or the pass-2 window holds two or more and the pass-2 test passes with ``SIGMA_STRONG``.
+     - Saturated, or not bad and *x* ≥ ``MIN_COUNT`` and either the pass-2 window holds fewer than two eligible pixels besides the centre and the pixel is bright, or it holds two or more and the pass-2 test passes with ``SIGMA_STRONG``.
 
-Pass 2 uses the pass-1 bright flags of every pixel in its window. Because the centre is in its own window, the excess of an unsaturated pixel can never reach more than sqrt(*n* − 1) sigma, which is 4.9 for a full window and 2.8 in a frame corner. A threshold above that marks only saturated pixels, which is why ``SIGMA_BRIGHT`` resets to 4.0. Each frame is processed with the configuration copied at its start (see the interface description).
+Pass 2 uses the pass-1 bright flags of every pixel in its window. The centre is left out of its own window because with it included *E*\ :sup:`2`/*V* can never exceed *n* − 1, so no threshold above 4.9 sigma could be passed by an unsaturated pixel, however far it stood above its background. With the centre left out, a pixel of height *a* over a flat background has *V* = 0 and passes any threshold. With no eligible pixel in its pass-1 window, *E* = 0 and an unsaturated pixel is not bright. Each frame is processed with the configuration copied at its start (see the interface description).
 
 Peaks
 ^^^^^
@@ -121,7 +121,9 @@ Enable and clock gating
 
 The enable ``en`` is the registered acceptance of an input transfer. Its flop is loaded with ``s_axis_tvalid`` while the block is out of reset and locked to the stream, or on a start of frame. It drives every clock gate of the pixel pipeline, every pipeline flop that is not gated, and the memory enables of the six row-store macros, in one cycle across the full width of the block. It is a plain single-cycle path through a buffer tree. Its register is placed at the centre of its loads.
 
-Every register bank with an enable is clock gated through ``pkf_clock_gate``, which holds one ``sg13g2_slgcp_1``. The test enable of every gate is ``scan_en``, so every gate passes the clock during scan shift. Flops have an asynchronous reset driven by their domain's synchronized reset. The reset synchronizer output both asserts and releases the reset, so a flop of one domain never changes asynchronously while the other domain captures from it.
+Every register bank with an enable is clock gated through ``pkf_clock_gate``, which holds one ``sg13g2_slgcp_1``, except the registers reset through their data inputs (below), which take their enable through a multiplexer on the ungated clock. The test enable of every gate is ``scan_en``, so every gate passes the clock during scan shift. Flops have an asynchronous reset driven by their domain's synchronized reset. The reset synchronizer output both asserts and releases the reset, so a flop of one domain never changes asynchronously while the other domain captures from it.
+
+Static timing covers the release of an asynchronous reset (recovery and removal) but not the clear-to-output arcs of its assertion, which can take most of a period through the buffer tree of some 9,000 clear pins. Registers whose outputs are captured outside their reset's reach are therefore reset through their data inputs, on an ungated clock, from the synchronizer output. These are the registers that drive the east and north output ports, the status flags and counters that the register file reads, and the configuration and control registers that the core reads. Their reset is an ordinary single-cycle path and is timed as one. They take the reset one cycle after the asynchronously cleared flops, and while their reset is asserted, their D input is forced to the reset value, so the clearing of the logic behind them never reaches their outputs.
 
 Stages are counted in enabled cycles. A value is at stage *s* of pixel *j* when it is loaded at the *s*-th enabled edge after pixel *j* entered the input register. Stage 0 is the input register. When pixel *j* is at stage 0, stage *s* holds the values of pixel *j* − *s*.
 
@@ -223,7 +225,7 @@ Record engine
 
 Each label owns a 128-bit record at addresses 2*L* and 2*L* + 1 of the two 256x32 macros, used side by side as one 256x64 memory (``u_ram_lo`` holds bits 31:0). With 64 labels only the lower 128 addresses are used. The record words have the layout of the two peak beats. A flush of a label whose record is not yet valid is two writes on port B. Any other flush is two reads on port A and two writes on port B, with forwarding between flushes that hit the same record. Merges are not written to memory.
 
-When a peak closes, the records of every allocated label whose entry is the closed root and whose record is valid are read and summed, using the port-A cycles that flushes leave free, and the sum goes to the peak queue. The record engine and the peak queue run on every clock, independent of ``en``.
+When a peak closes, the records of every allocated label whose entry is the closed root and whose record is valid are read and summed, using the port-A cycles that flushes leave free, and the sum goes to the peak queue. Emission of a closed root starts only after every flush queued up to the row end that closed it, the run accumulator's flush at that row end included, has written its record. Without that order, a peak whose last strong pixel is the last pixel of a frame would be read before its only record is valid, and an older root could be read between a flush's read and its write. The record engine and the peak queue run on every clock, independent of ``en``.
 
 A pixel causes at most one flush. Flushes average at most one every second enabled cycle, but two can come in consecutive pixels (a root change or a row end followed by a merge). They wait in a queue of four entries, which never overflows, and always take priority over emission. A flush of a record whose previous write-back started four cycles earlier, behind another flush, waits one cycle instead of forwarding. An assertion checks the queue in every simulation. Under a sustained worst pattern, such as 64 one-pixel vertical stripes, flushes take every port cycle, so closed peaks wait, labels return late, and the open-peak limit is what gives.
 
