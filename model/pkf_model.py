@@ -38,7 +38,8 @@ STATUS_DROP = 4
 
 
 # stimulus file commands, one 64-bit hex word each, opcode in bits 63:60
-#   PIXEL            tlast, tuser and the 14 data bits in bits 15:0
+#   PIXEL            tlast, tuser and the 14 data bits in bits 15:0, bit 16 set when
+#                    the block discards the transfer
 #   IDLE             cycles with s_axis_tvalid low in bits 31:0
 #   WRITE, READ      address in bits 39:32, data or expected value in bits 31:0
 #   CORE_RESET       cycles in bits 31:0, peak check of the segment in bits 35:32,
@@ -157,10 +158,12 @@ def window_sum(values, present):
     return total
 
 
+# the centre is left out of its own window
 def threshold_test(x, eligible, present, threshold):
-    n = window_sum(eligible, present)
-    s = window_sum(np.where(eligible, x, 0), present)
-    q = window_sum(np.where(eligible, x * x, 0), present)
+    centre = eligible & present
+    n = window_sum(eligible, present) - centre
+    s = window_sum(np.where(eligible, x, 0), present) - np.where(centre, x, 0)
+    q = window_sum(np.where(eligible, x * x, 0), present) - np.where(centre, x * x, 0)
     v = n * q - s * s
     e = n * x - s
     return n, (e > 0) & (256 * e * e > threshold * threshold * v)
@@ -200,6 +203,8 @@ class Segment:
         self.number = number
         self.pixels = []
         self.frames = []
+
+        # framing errors as counts of pixels accepted before they show
         self.framing_errors = []
         self.overflows = []
         self.peaks = []
@@ -207,12 +212,13 @@ class Segment:
         self.most_labels_held = 0
         self.locked = False
 
+    # returns whether the transfer is accepted
     def transfer(self, data, tuser, tlast, registers):
         index = len(self.pixels)
         error = False
         if not self.locked:
             if not tuser:
-                return
+                return False
             self.locked = True
             self.start_frame(index, registers)
             row, column = 0, 0
@@ -222,9 +228,12 @@ class Segment:
             if column == COLUMNS:
                 row, column = row + 1, 0
             if row == ROWS:
+                if not tuser:
+                    self.framing_errors.append(index)
+                    self.locked = False
+                    return False
                 self.start_frame(index, registers)
                 row, column = 0, 0
-                error = not tuser
             elif tuser:
                 error = True
                 if index - self.frames[-1].start >= MIN_FRAME_GAP:
@@ -233,10 +242,11 @@ class Segment:
         if tlast and column != COLUMNS - 1:
             error = True
         if error:
-            self.framing_errors.append(index)
+            self.framing_errors.append(index + 1)
         frame = self.frames[-1]
         frame.data.append(data & 0x3FFF)
         self.pixels.append(Pixel(data & 0x3FFF, frame, row, column))
+        return True
 
     def start_frame(self, index, registers):
         config = Config(
@@ -349,7 +359,7 @@ class Model:
         return self.segment.number, len(self.segment.pixels)
 
     def pixel(self, data, tuser=False, tlast=False):
-        self.segment.transfer(data, tuser, tlast, self.registers)
+        return self.segment.transfer(data, tuser, tlast, self.registers)
 
     def write(self, address, value):
         address &= 0xFC
@@ -390,7 +400,7 @@ class Model:
 
         events = {
             "FRAME_COUNT": [(frame.start + 1, False) for frame in segment.frames],
-            "FRAMING_COUNT": [(index + 1, False) for index in segment.framing_errors],
+            "FRAMING_COUNT": [(time, False) for time in segment.framing_errors],
             "OVERFLOW_COUNT": [(index + 1 + LATENCY, True) for index in segment.overflows],
             "PEAK_COUNT": [(peak.close_index + 1 + LATENCY, True)
                            for peak in segment.peaks if peak.frame.config.peak_enable],

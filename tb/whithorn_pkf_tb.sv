@@ -136,27 +136,31 @@ module whithorn_pkf_tb;
 
     longint cycle;
     longint axil_cycle;
-    logic [1:0] core_sync;
-    logic [1:0] axil_sync;
+    logic [2:0] core_sync;
+    logic [2:0] axil_sync;
     wire core_active = core_sync[1];
     wire axil_active = axil_sync[1];
+
+    // registers that drive output ports take the reset one edge after the other flops
+    wire core_ports_active = core_sync[2];
+    wire axil_ports_active = axil_sync[2];
 
     initial begin
         cycle = 0;
         axil_cycle = 0;
-        core_sync = 2'b00;
-        axil_sync = 2'b00;
+        core_sync = 3'b000;
+        axil_sync = 3'b000;
     end
 
     // reset synchronizers as the block sees them
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        core_sync <= {core_sync[0], rst_n};
+        core_sync <= {core_sync[1:0], rst_n};
     end
 
     always @(posedge axil_clk) begin
         axil_cycle <= axil_cycle + 1;
-        axil_sync <= {axil_sync[0], axil_rst_n};
+        axil_sync <= {axil_sync[1:0], axil_rst_n};
     end
 
     // run state
@@ -264,16 +268,19 @@ module whithorn_pkf_tb;
         longint cycles;
         int pixels;
 
-        if (!core_active) begin
+        if (!core_ports_active) begin
             if (m_axis_tvalid !== 1'b0 || m_peak_tvalid !== 1'b0)
-                fail("an east output is valid during the core reset");
+                fail($sformatf("an east output is valid at cycle %0d, from the third clk edge after rst_n fell", cycle));
             return;
         end
 
         slot = int'((cycle - 2) & 3);
         due = pipe_valid[slot] && pipe_index[slot] >= LATENCY;
         if (m_axis_tvalid !== due) begin
-            if (due)
+            if (due && !core_active)
+                fail($sformatf("m_axis_tvalid cleared at cycle %0d, before the third clk edge after rst_n fell, with pixel %0d of segment %0d due",
+                               cycle, pipe_index[slot] - LATENCY, pipe_segment[slot]));
+            else if (due)
                 fail($sformatf("m_axis_tvalid low at cycle %0d where pixel %0d of segment %0d is due (%0d accepted pixels after it)",
                                cycle, pipe_index[slot] - LATENCY, pipe_segment[slot], LATENCY));
             else
@@ -307,7 +314,7 @@ module whithorn_pkf_tb;
     task automatic check_peak_link();
         peak_t peak;
 
-        if (!core_active) begin
+        if (!core_ports_active) begin
             have_first = 1'b0;
             beat_waiting = 1'b0;
             second_due = 1'b0;
@@ -316,9 +323,18 @@ module whithorn_pkf_tb;
         if (m_peak_tvalid !== 1'b0 && m_peak_tvalid !== 1'b1)
             fail("m_peak_tvalid is unknown");
         if (beat_waiting && (m_peak_tvalid !== 1'b1 || m_peak_tdata !== waiting_data || m_peak_tlast !== waiting_last))
-            fail($sformatf("m_peak beat changed at cycle %0d while waiting for m_peak_tready", cycle));
+            fail($sformatf("m_peak beat changed at cycle %0d while waiting for m_peak_tready%s", cycle,
+                           core_active ? "" : ", before the third clk edge after rst_n fell"));
         if (second_due && (m_peak_tvalid !== 1'b1 || m_peak_tlast !== 1'b1))
             fail($sformatf("second beat of a peak not sent right after the first, cycle %0d", cycle));
+
+        // the core is in reset and m_peak_tready is ignored, while the link register still holds its beat
+        if (!core_active) begin
+            have_first = 1'b0;
+            beat_waiting = 1'b0;
+            second_due = 1'b0;
+            return;
+        end
 
         beat_waiting = m_peak_tvalid && !m_peak_tready;
         waiting_data = m_peak_tdata;
@@ -369,11 +385,12 @@ module whithorn_pkf_tb;
     endtask
 
     task automatic check_axil_reset();
-        if (axil_active)
+        if (axil_ports_active)
             return;
         if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
             s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0)
-            fail("an AXI4-Lite READY or VALID is high during the register-interface reset");
+            fail($sformatf("an AXI4-Lite READY or VALID is high at axil_clk cycle %0d, from the third edge after axil_rst_n fell",
+                           axil_cycle));
     endtask
 
     // outputs are stable at the falling edge, and inputs were driven a quarter period after the rising edge
@@ -802,13 +819,61 @@ module whithorn_pkf_tb;
             fail($sformatf("second read returns %h", value));
     endtask
 
+    // a read of ID and an ignored write to it, both accepted, with their responses left waiting
+    task automatic hold_responses();
+        bit write_taken;
+        bit read_taken;
+
+        s_axil_awaddr = 8'h00;
+        s_axil_wdata = 32'h0;
+        s_axil_wstrb = 4'hF;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_bready = 1'b0;
+        s_axil_araddr = 8'h00;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready = 1'b0;
+        write_taken = 1'b0;
+        read_taken = 1'b0;
+        while (!(write_taken && read_taken)) begin
+            @(negedge clk);
+            if (axil_cycle > budget)
+                fail("AXI4-Lite access never completed");
+            write_taken |= s_axil_awready === 1'b1;
+            read_taken |= s_axil_arready === 1'b1;
+            axil_drive_point();
+            if (write_taken) begin
+                s_axil_awvalid = 1'b0;
+                s_axil_wvalid = 1'b0;
+            end
+            if (read_taken)
+                s_axil_arvalid = 1'b0;
+        end
+        @(negedge clk);
+        if (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1 || s_axil_rdata !== ID_VALUE)
+            fail("the held AXI4-Lite responses are not waiting before the register-interface reset");
+        axil_drive_point();
+    endtask
+
     // register-interface reset alongside the pixel stream
     task automatic axil_reset(input int axil_cycles, input logic [7:0] address, input logic [31:0] expected);
         logic [31:0] value;
         axil_busy = 1'b1;
         axil_drive_point();
+        hold_responses();
         axil_rst_n = 1'b0;
-        repeat (axil_cycles) axil_drive_point();
+
+        // the response registers hold through the second axil_clk edge and clear at the third
+        for (int edge_count = 1; edge_count <= axil_cycles; edge_count++) begin
+            axil_drive_point();
+            if (edge_count > 3)
+                continue;
+            @(negedge clk);
+            if (edge_count < 3 && (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1 || s_axil_rdata !== ID_VALUE))
+                fail($sformatf("a held AXI4-Lite response changed at axil_clk edge %0d after axil_rst_n fell", edge_count));
+            if (edge_count == 3 && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+                fail("a held AXI4-Lite response is still valid after the third axil_clk edge after axil_rst_n fell");
+        end
         axil_rst_n = 1'b1;
 
         // the first cycle after the release has passed the synchronizer
@@ -889,14 +954,17 @@ module whithorn_pkf_tb;
 
         ended = segment;
         if (streaming) begin
-            // transfers run on into the reset, so the output register takes a valid pixel at the
-            // edge where the reset acts, and must still read invalid after that edge
-            drive(1'b1, {2'b01, 14'($urandom)}, 1'b1);
+            // rst_n falls as the last pixel is driven, so that pixel is still accepted at the first
+            // edge. its output is due just after the second edge, where the core reset acts, and
+            // the output register holds it until the third edge.
             rst_n = 1'b0;
             drive(1'b1, {2'b01, 14'($urandom)}, 1'b1);
             @(negedge clk);
             if (m_axis_tvalid !== 1'b1)
                 fail("the pixel output was not valid in the cycle before the core reset acts");
+            @(negedge clk);
+            if (m_axis_tvalid !== 1'b1)
+                fail("the pixel output was cleared at the second clk edge after rst_n fell");
         end else begin
             if (take_beat) begin
                 // take the first beat of a waiting peak, then reset before its second
@@ -1027,7 +1095,7 @@ module whithorn_pkf_tb;
                 drive(1'b0, 16'h0);
 
             case (op)
-                OP_PIXEL: drive(1'b1, word[15:0]);
+                OP_PIXEL: drive(1'b1, word[15:0], word[16]);
                 OP_IDLE: idle(int'(word[31:0]));
                 OP_WRITE: begin
                     wait (!axil_busy);

@@ -181,9 +181,13 @@ class Run:
 
     # stream
 
+    # bit 16 tells the testbench that the block discards the transfer
     def pixel(self, data, tuser=False, tlast=False):
-        self.words.append(int(data) & 0x3FFF | int(tuser) << 14 | int(tlast) << 15)
-        self.call("pixel", int(data), tuser, tlast)
+        word = int(data) & 0x3FFF | int(tuser) << 14 | int(tlast) << 15
+        self.calls.append(("pixel", (int(data), tuser, tlast)))
+        if not self.model.pixel(int(data), tuser, tlast):
+            word |= 1 << 16
+        self.words.append(word)
         self.cycles += 1
         if self.gap_probability and self.rng.random() < self.gap_probability:
             self.idle(int(self.rng.integers(1, 65)))
@@ -523,15 +527,47 @@ def overflow():
     return run
 
 
+def quiet_corner(image, level=4):
+    image[240:, 128:] = level
+
+
 def framing():
     run = Run("framing", 8)
     run.configure(bright=0x40)
-    run.frame(diffraction(run.rng, spots=60))
-    run.frame(diffraction(run.rng, spots=60))
 
-    # the third frame starts without its marker and is cut at column 1
-    third = diffraction(run.rng, rows=8, spots=30)
-    run.pixels(third, (0, 0), (5, 1), sof=False)
+    # one surplus transfer after the last pixel, then the real start of frame. the last pixel
+    # is a peak of its own, which closes when that start of frame is accepted
+    first = diffraction(run.rng, spots=60)
+    quiet_corner(first)
+    first[255, 255] = SATURATED | 1234
+    run.frame(first)
+    run.pixel(first[3, 3])
+
+    # a lone unsaturated last pixel over a flat corner, closed by a normal start of frame
+    # while one-pixel stripes keep the record port busy with flushes
+    second = diffraction(run.rng, spots=60)
+    quiet_corner(second)
+    second[249:, 170:251:2] = SATURATED | run.rng.integers(1, 4096, (7, 41))
+    second[255, 255] = 3000
+    run.frame(second)
+
+    # a peak with older rows and a run that ends with the frame, behind the same stripes
+    third = diffraction(run.rng, spots=60)
+    quiet_corner(third)
+    third[249:, 130:211:2] = SATURATED | run.rng.integers(1, 4096, (7, 41))
+    third[250:255, 220] = SATURATED | 900 + np.arange(5)
+    third[255, 220:] = SATURATED | 1500 + np.arange(36)
+    run.frame(third)
+
+    # after a whole frame, a long surplus run with row ends, read in the middle
+    surplus = diffraction(run.rng, rows=8, spots=30)
+    run.pixels(surplus, (0, 0), (0, 40), sof=False)
+    run.read("FRAMING_COUNT")
+    run.read("FRAME_COUNT")
+    run.pixels(surplus, (0, 40), (5, 1), sof=False)
+
+    # a frame cut at column 1
+    run.pixels(diffraction(run.rng, rows=8, spots=30), (0, 0), (5, 1))
     fourth = diffraction(run.rng, rows=8, spots=30)
     marks = {(1, 244): (True, False), (3, 100): (False, True), (3, 200): (True, True), (4, 255): (False, False)}
     run.pixels(fourth, (0, 0), (5, 37), marks=marks)
@@ -683,6 +719,34 @@ def merges():
     run.frame(third.image, rows=32)
     run.frame(label_bands(run.rng), rows=36)
 
+    # a frame cut at the row end that also ends a long run of an older peak, while
+    # another older peak closes
+    cut = Canvas(run.rng)
+    cut.line(6, 20, 10, 20)
+    cut.line(7, 60, 10, 60)
+    cut.line(11, 60, 11, 255)
+    run.frame(cut.image, rows=12)
+
+    # the same run merging on its last pixels, and a frame cut one pixel after the row end
+    # whose first pixel is a peak of its own, all with input gaps
+    cut = Canvas(run.rng)
+    cut.line(7, 60, 10, 60)
+    cut.line(8, 255, 10, 255)
+    cut.line(11, 60, 11, 255)
+    cut.dot(12, 0)
+    run.gap_probability = 1 / 6
+    run.frame(cut.image, rows=12, columns=1)
+    run.gap_probability = 0.0
+
+    # inside a frame, an older peak closes at the row end that flushes a long run, which merged
+    # with a third peak near its end
+    inside = Canvas(run.rng)
+    inside.line(3, 30, 6, 30)
+    inside.line(3, 254, 6, 254)
+    inside.line(4, 40, 7, 40)
+    inside.line(7, 40, 7, 255)
+    run.frame(inside.image, rows=16)
+
     run.flush()
     run.idle(DRAIN)
     run.counters()
@@ -723,6 +787,24 @@ def pixels():
     return run
 
 
+def flat_spikes(rng):
+    image = np.full((256, 256), 10, dtype=np.int64)
+
+    # full window, frame edge and frame corner
+    image[3, 40] = 4000
+    image[0, 100] = 4000
+    image[0, 0] = 4000
+    image[4, 255] = 2500
+
+    # windows of bad pixels around a lone pixel, unsaturated and saturated, and around a pair
+    for column, centre, partner in ((140, 3000, None), (170, SATURATED | 3000, None), (200, 3000, 12), (230, 40, 39)):
+        image[1:6, column - 2:column + 3] = BAD | rng.integers(0, 4096, (5, 5))
+        image[3, column] = centre
+        if partner is not None:
+            image[2, column + 1] = partner
+    return image
+
+
 def thresholds():
     run = Run("thresholds", 11)
     settings = [
@@ -736,6 +818,11 @@ def thresholds():
     for bright, strong, minimum, enable in settings:
         run.configure(bright, strong, minimum, enable)
         run.frame(diffraction(run.rng, rows=16, spots=40), rows=16)
+
+    # single high pixels over a flat background of 10, at equal thresholds up to the largest
+    for sigma in (0x50, 0x80, 0xFF):
+        run.configure(sigma, sigma, 2, 1)
+        run.frame(flat_spikes(run.rng), rows=8)
     run.configure()
     run.flush()
     run.idle(DRAIN)
