@@ -342,20 +342,14 @@ module pkf_labeler #(
     // label overflow
     wire overflow_event = en & overflow;
 
-    wire overflow_clk;
-    pkf_clock_gate u_overflow_gate (
-        .clk         (clk),
-        .enable      (overflow_event | counter_clear),
-        .test_enable (scan_en),
-        .gated_clk   (overflow_clk)
-    );
-
-    always @(posedge overflow_clk or negedge rst_n) begin
+    // The counter and the flag are read by the register file, so they take
+    // the reset through their data inputs on the ungated clock.
+    always @(posedge clk) begin
         if (!rst_n)
             overflow_count <= 32'd0;
         else if (counter_clear)
             overflow_count <= 32'd0;
-        else
+        else if (overflow_event)
             overflow_count <= overflow_count + 32'd1;
     end
 
@@ -363,13 +357,17 @@ module pkf_labeler #(
     reg status_clear_seen;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             status_clear_seen <= 1'b0;
-            status_overflow   <= 1'b0;
-        end else begin
+        else
             status_clear_seen <= status_clear;
-            status_overflow   <= overflow_event | (status_overflow & ~(status_clear & ~status_clear_seen));
-        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            status_overflow <= 1'b0;
+        else
+            status_overflow <= overflow_event | (status_overflow & ~(status_clear & ~status_clear_seen));
     end
 
 endmodule

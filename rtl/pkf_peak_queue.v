@@ -76,31 +76,31 @@ module pkf_peak_queue (
             write_pointer <= 3'd0;
             read_pointer  <= 3'd0;
             queue_count   <= 4'd0;
-            beat_valid    <= 1'b0;
-            beat_last     <= 1'b0;
         end else begin
             write_pointer <= write_pointer + {2'd0, accept};
             read_pointer  <= read_pointer + {2'd0, pop};
             queue_count   <= queue_count + {3'd0, accept} - {3'd0, pop};
-            if (beat_free) begin
-                beat_valid <= beat_ready;
-                beat_last  <= second_pending;
-            end
         end
     end
 
-    wire beat_clk;
-    pkf_clock_gate u_beat_gate (
-        .clk         (clk),
-        .enable      (beat_free & beat_ready),
-        .test_enable (scan_en),
-        .gated_clk   (beat_clk)
-    );
+    // The link registers and the counters take the reset through their data
+    // inputs on the ungated clock, so the clearing of the queue never reaches
+    // the port or the register file. m_peak_tready is ignored meanwhile,
+    // because every register that it steers is held in reset.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+            beat_last  <= 1'b0;
+        end else if (beat_free) begin
+            beat_valid <= beat_ready;
+            beat_last  <= second_pending;
+        end
+    end
 
-    always @(posedge beat_clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n)
             beat_data <= 64'd0;
-        else
+        else if (beat_free & beat_ready)
             beat_data <= second_pending ? head[127:64] : head[63:0];
     end
 
@@ -108,37 +108,22 @@ module pkf_peak_queue (
     assign m_peak_tvalid = beat_valid;
     assign m_peak_tlast  = beat_last;
 
-    // counters
-    wire peak_count_clk;
-    wire drop_count_clk;
-    pkf_clock_gate u_peak_count_gate (
-        .clk         (clk),
-        .enable      (sent | counter_clear),
-        .test_enable (scan_en),
-        .gated_clk   (peak_count_clk)
-    );
-    pkf_clock_gate u_drop_count_gate (
-        .clk         (clk),
-        .enable      (drop | counter_clear),
-        .test_enable (scan_en),
-        .gated_clk   (drop_count_clk)
-    );
-
-    always @(posedge peak_count_clk or negedge rst_n) begin
+    // counters and status flag
+    always @(posedge clk) begin
         if (!rst_n)
             peak_count <= 32'd0;
         else if (counter_clear)
             peak_count <= 32'd0;
-        else
+        else if (sent)
             peak_count <= peak_count + 32'd1;
     end
 
-    always @(posedge drop_count_clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n)
             drop_count <= 32'd0;
         else if (counter_clear)
             drop_count <= 32'd0;
-        else
+        else if (drop)
             drop_count <= drop_count + 32'd1;
     end
 
@@ -146,13 +131,17 @@ module pkf_peak_queue (
     reg status_clear_seen;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             status_clear_seen <= 1'b0;
-            status_drop       <= 1'b0;
-        end else begin
+        else
             status_clear_seen <= status_clear;
-            status_drop       <= drop | (status_drop & ~(status_clear & ~status_clear_seen));
-        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            status_drop <= 1'b0;
+        else
+            status_drop <= drop | (status_drop & ~(status_clear & ~status_clear_seen));
     end
 
 endmodule

@@ -49,28 +49,6 @@ module pkf_pixel_in (
     output reg  [7:0]  centre_col
 );
 
-    // input registers
-    reg [13:0] data_in;
-    reg        start_in;
-    reg        last_in;
-    reg        locked;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            data_in  <= 14'd0;
-            start_in <= 1'b0;
-            last_in  <= 1'b0;
-            en       <= 1'b0;
-            locked   <= 1'b0;
-        end else begin
-            data_in  <= s_axis_tdata;
-            start_in <= s_axis_tuser;
-            last_in  <= s_axis_tlast;
-            en       <= s_axis_tvalid & (locked | s_axis_tuser);
-            locked   <= locked | (s_axis_tvalid & s_axis_tuser);
-        end
-    end
-
     // frame position of the accepted pixel
     reg  [15:0] position;
     reg         position_valid;
@@ -78,16 +56,48 @@ module pkf_pixel_in (
     reg         previous_valid;
     reg  [15:0] previous_length;
 
+    // input registers
+    reg [13:0] data_in;
+    reg        start_in;
+    reg        last_in;
+    reg        locked;
+    reg        start_missing;
+
     // a marker starts a frame only 1,056 or more pixels after the last start
     wire [15:0] next_position = position + 16'd1;
-    wire        frame_end = position_valid & (position == 16'hFFFF);
     wire        start_allowed = ~position_valid | (position >= 16'd1055);
-    wire        frame_start = (start_in & start_allowed) | frame_end;
+    wire        frame_start = start_in & start_allowed;
     wire [15:0] new_position = frame_start ? 16'd0 : next_position;
     wire        new_parity = frame_number[0] ^ frame_start;
 
+    // After row 255, column 255 only a start of frame is accepted. Any other
+    // transfer unlocks the input as a core reset does, so the error is
+    // counted once, and transfers are discarded up to the next start. The
+    // last accepted pixel is the one in the input register while en is high,
+    // and it follows the stage 1 pixel unless it starts a frame.
+    wire frame_full = en ? (~start_in & (position == 16'hFFFE)) : (position == 16'hFFFF);
+    wire missing_start = locked & frame_full & s_axis_tvalid & ~s_axis_tuser;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_in       <= 14'd0;
+            start_in      <= 1'b0;
+            last_in       <= 1'b0;
+            en            <= 1'b0;
+            locked        <= 1'b0;
+            start_missing <= 1'b0;
+        end else begin
+            data_in       <= s_axis_tdata;
+            start_in      <= s_axis_tuser;
+            last_in       <= s_axis_tlast;
+            en            <= s_axis_tvalid & ((locked & ~frame_full) | s_axis_tuser);
+            locked        <= (locked & ~missing_start) | (s_axis_tvalid & s_axis_tuser);
+            start_missing <= missing_start;
+        end
+    end
+
     // framing checks
-    wire start_error = start_in ? position_valid & ~frame_end : frame_end;
+    wire start_error = start_in & position_valid & (position != 16'hFFFF);
     wire last_error = last_in & (new_position[7:0] != 8'hFF);
     wire framing_error = start_error | last_error;
 
@@ -150,53 +160,44 @@ module pkf_pixel_in (
     reg framing_event;
     reg framing_clear_seen;
 
-    // the clear is a two-cycle level, and only its first cycle clears, so an
-    // event in the second cycle is kept
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_event        <= 1'b0;
             framing_event      <= 1'b0;
             framing_clear_seen <= 1'b0;
-            status_framing     <= 1'b0;
         end else begin
             frame_event        <= en & frame_start;
-            framing_event      <= en & framing_error;
+            framing_event      <= (en & framing_error) | start_missing;
             framing_clear_seen <= framing_clear;
-            status_framing     <= framing_event | (status_framing & ~(framing_clear & ~framing_clear_seen));
         end
     end
 
-    // counters
-    wire frame_count_clk;
-    wire framing_count_clk;
-    pkf_clock_gate u_frame_count_gate (
-        .clk         (clk),
-        .enable      (frame_event | counter_clear),
-        .test_enable (scan_en),
-        .gated_clk   (frame_count_clk)
-    );
-    pkf_clock_gate u_framing_count_gate (
-        .clk         (clk),
-        .enable      (framing_event | counter_clear),
-        .test_enable (scan_en),
-        .gated_clk   (framing_count_clk)
-    );
+    // counters and status flag
+    // The register file reads these, so they take the reset through their
+    // data inputs on the ungated clock. The clear is a two-cycle level, and
+    // only its first cycle clears, so an event in the second cycle is kept.
+    always @(posedge clk) begin
+        if (!rst_n)
+            status_framing <= 1'b0;
+        else
+            status_framing <= framing_event | (status_framing & ~(framing_clear & ~framing_clear_seen));
+    end
 
-    always @(posedge frame_count_clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n)
             frame_count <= 32'd0;
         else if (counter_clear)
             frame_count <= 32'd0;
-        else
+        else if (frame_event)
             frame_count <= frame_count + 32'd1;
     end
 
-    always @(posedge framing_count_clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n)
             framing_count <= 32'd0;
         else if (counter_clear)
             framing_count <= 32'd0;
-        else
+        else if (framing_event)
             framing_count <= framing_count + 32'd1;
     end
 

@@ -1,7 +1,6 @@
 module pkf_pixel_out (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        scan_en,
     input  wire        en,
 
     // pass 2 centre at stage 1054
@@ -17,28 +16,22 @@ module pkf_pixel_out (
     output reg         m_axis_tlast
 );
 
-    wire output_clk;
-    pkf_clock_gate u_output_gate (
-        .clk         (clk),
-        .enable      (en),
-        .test_enable (scan_en),
-        .gated_clk   (output_clk)
-    );
-
-    always @(posedge output_clk or negedge rst_n) begin
+    // The output registers take the reset through their data inputs on the
+    // ungated clock, so the clearing of the pipeline never reaches the port.
+    always @(posedge clk) begin
         if (!rst_n) begin
             m_axis_tdata <= 16'd0;
             m_axis_tuser <= 1'b0;
             m_axis_tlast <= 1'b0;
-        end else begin
+        end else if (en) begin
             m_axis_tdata <= centre_word;
             m_axis_tuser <= (centre_row == 8'd0) & (centre_col == 8'd0);
             m_axis_tlast <= (centre_col == 8'hFF);
         end
     end
 
-    // valid for one cycle per output pixel, so it runs on the ungated clock
-    always @(posedge clk or negedge rst_n) begin
+    // valid for one cycle per output pixel
+    always @(posedge clk) begin
         if (!rst_n)
             m_axis_tvalid <= 1'b0;
         else

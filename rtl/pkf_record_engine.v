@@ -121,16 +121,22 @@ module pkf_record_engine #(
 
     // a flush of the record that the last flush is still writing takes that flush's sums instead
     // of reading. when the writing flush started four cycles earlier, behind another flush, the new
-    // one waits a cycle instead. emission never reads a record with writes in flight
+    // one waits a cycle instead
     wire head_recent = (flush_stage[2] & (issue_label == head_label)) | (flush_stage[3] & (update_label == head_label));
     wire head_behind = flush_stage[4] & (update_label == head_label);
 
-    wire candidate_in_flight = (flush_stage[2] & (issue_label == candidate_label)) |
-                               ((flush_stage[3] | flush_stage[4]) & (update_label == candidate_label));
+    // Emission waits until every flush queued up to the last row end that closed roots has
+    // written both words, the run flush of that row end included. Flushes finish in queue
+    // order, so a count of those still to finish is enough.
+    reg [3:0] drain_count;
+
+    wire [3:0] unfinished = {1'b0, queue_count} + {3'd0, flush_valid} +
+                            {3'd0, flush_stage[1]} + {3'd0, flush_stage[2]} + {3'd0, flush_stage[3]} + {3'd0, flush_stage[4]};
+    wire       drained    = (drain_count == 4'd0);
 
     wire slot_free   = ~flush_stage[1] & ~emit_stage[1];
     wire flush_start = slot_free & ~queue_empty & ~head_behind;
-    wire emit_start  = slot_free & queue_empty & emit_active & ~emit_settling & candidate_valid & ~candidate_in_flight;
+    wire emit_start  = slot_free & queue_empty & drained & emit_active & ~emit_settling & candidate_valid;
     wire slot_start  = flush_start | emit_start;
     wire head_reads  = ~head_first & ~head_recent;
 
@@ -148,6 +154,15 @@ module pkf_record_engine #(
             flush_stage <= {flush_stage[4:1], flush_start};
             emit_stage  <= {emit_stage[4:1], emit_start};
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            drain_count <= 4'd0;
+        else if (close_valid)
+            drain_count <= unfinished;
+        else if (flush_stage[5] & ~drained)
+            drain_count <= drain_count - 4'd1;
     end
 
     always @(posedge clk) begin
@@ -503,6 +518,33 @@ module pkf_record_engine #(
         if (rst_n && emit_active && !emit_settling)
             assert (candidate_valid)
                 else $error("record engine: closed root %0d has no record to read", emit_root);
+    end
+
+    // order of emission after flushes, checked in simulation: each closed root notes how many
+    // flushes had been queued by its row end, and its first read must follow the last write of
+    // that many flushes
+    integer flushes_queued;
+    integer flushes_written;
+    integer queued_at_close [0:LABELS-1];
+    integer root;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            flushes_queued  <= 0;
+            flushes_written <= 0;
+        end else begin
+            flushes_queued  <= flushes_queued + flush_valid;
+            flushes_written <= flushes_written + flush_stage[5];
+            for (root = 0; root < LABELS; root = root + 1)
+                if (close_valid && close_roots[root])
+                    queued_at_close[root] <= flushes_queued + flush_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && emit_start && emit_first)
+            assert (flushes_written >= queued_at_close[emit_root])
+                else $error("record engine: root %0d read before the flushes of its row end were written", emit_root);
     end
 
     wire root_clk;

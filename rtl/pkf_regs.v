@@ -1,7 +1,6 @@
 module pkf_regs (
     input  wire        axil_clk,
     input  wire        rst_n,
-    input  wire        scan_en,
 
     // register interface
     input  wire [7:0]  s_axil_awaddr,
@@ -58,6 +57,9 @@ module pkf_regs (
     assign s_axil_bresp = 2'b00;
     assign s_axil_rresp = 2'b00;
 
+    // Every register here drives a port or is read by the core, so each one
+    // takes the reset through its data input on the ungated clock.
+
     // write channel
     // One ready flop serves both channels and rises only when both are
     // valid, so an address is never accepted without its data.
@@ -69,7 +71,7 @@ module pkf_regs (
     assign s_axil_awready = write_ready;
     assign s_axil_wready = write_ready;
 
-    always @(posedge axil_clk or negedge rst_n) begin
+    always @(posedge axil_clk) begin
         if (!rst_n) begin
             write_ready <= 1'b0;
             s_axil_bvalid <= 1'b0;
@@ -86,7 +88,7 @@ module pkf_regs (
     // read channel
     wire read_accept = s_axil_arready & s_axil_arvalid;
 
-    always @(posedge axil_clk or negedge rst_n) begin
+    always @(posedge axil_clk) begin
         if (!rst_n) begin
             s_axil_arready <= 1'b0;
             s_axil_rvalid <= 1'b0;
@@ -101,84 +103,48 @@ module pkf_regs (
     end
 
     // control
-    wire control_clk;
-    pkf_clock_gate u_control_gate (
-        .clk         (axil_clk),
-        .enable      (write_accept & (write_index == ADDR_CONTROL)),
-        .test_enable (scan_en),
-        .gated_clk   (control_clk)
-    );
-
-    always @(posedge control_clk or negedge rst_n) begin
+    always @(posedge axil_clk) begin
         if (!rst_n) begin
             peak_enable <= 1'b1;
             counter_clear <= 1'b0;
-        end else begin
+        end else if (write_accept & (write_index == ADDR_CONTROL)) begin
             peak_enable <= s_axil_wdata[0];
             counter_clear <= s_axil_wdata[1];
         end
     end
 
     // thresholds
-    wire sigma_bright_clk;
-    pkf_clock_gate u_sigma_bright_gate (
-        .clk         (axil_clk),
-        .enable      (write_accept & (write_index == ADDR_SIGMA_BRIGHT)),
-        .test_enable (scan_en),
-        .gated_clk   (sigma_bright_clk)
-    );
-
-    always @(posedge sigma_bright_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge axil_clk) begin
+        if (!rst_n)
             sigma_bright <= 8'h40;
-        end else begin
+        else if (write_accept & (write_index == ADDR_SIGMA_BRIGHT))
             sigma_bright <= s_axil_wdata[7:0];
-        end
     end
 
-    wire sigma_strong_clk;
-    pkf_clock_gate u_sigma_strong_gate (
-        .clk         (axil_clk),
-        .enable      (write_accept & (write_index == ADDR_SIGMA_STRONG)),
-        .test_enable (scan_en),
-        .gated_clk   (sigma_strong_clk)
-    );
-
-    always @(posedge sigma_strong_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge axil_clk) begin
+        if (!rst_n)
             sigma_strong <= 8'h30;
-        end else begin
+        else if (write_accept & (write_index == ADDR_SIGMA_STRONG))
             sigma_strong <= s_axil_wdata[7:0];
-        end
     end
 
     // minimum count
-    wire min_count_clk;
-    pkf_clock_gate u_min_count_gate (
-        .clk         (axil_clk),
-        .enable      (write_accept & (write_index == ADDR_MIN_COUNT)),
-        .test_enable (scan_en),
-        .gated_clk   (min_count_clk)
-    );
-
-    always @(posedge min_count_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge axil_clk) begin
+        if (!rst_n)
             min_count <= 12'd2;
-        end else begin
+        else if (write_accept & (write_index == ADDR_MIN_COUNT))
             min_count <= s_axil_wdata[11:0];
-        end
     end
 
     // status clear
     // A clear lasts one axil_clk period and is seen on two clk edges in the core.
     wire status_write = write_accept & (write_index == ADDR_STATUS);
 
-    always @(posedge axil_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge axil_clk) begin
+        if (!rst_n)
             status_clear <= 3'b000;
-        end else begin
+        else
             status_clear <= s_axil_wdata[2:0] & {3{status_write}};
-        end
     end
 
     // read data
@@ -201,20 +167,11 @@ module pkf_regs (
         endcase
     end
 
-    wire read_clk;
-    pkf_clock_gate u_read_gate (
-        .clk         (axil_clk),
-        .enable      (read_accept),
-        .test_enable (scan_en),
-        .gated_clk   (read_clk)
-    );
-
-    always @(posedge read_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge axil_clk) begin
+        if (!rst_n)
             s_axil_rdata <= 32'd0;
-        end else begin
+        else if (read_accept)
             s_axil_rdata <= read_value;
-        end
     end
 
 endmodule

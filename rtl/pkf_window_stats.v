@@ -102,30 +102,34 @@ module pkf_window_stats #(
     reg [15:0]  word_2;
     reg         valid_2;
     reg [3:0]   edges_2;
+    reg         middle_eligible_2;
 
     always @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
-            square_parts_2 <= 120'd0;
-            cross_parts_2  <= 60'd0;
-            count_2        <= 3'd0;
-            sum_2          <= 15'd0;
-            word_2         <= 16'd0;
-            valid_2        <= 1'b0;
-            edges_2        <= 4'd0;
+            square_parts_2    <= 120'd0;
+            cross_parts_2     <= 60'd0;
+            count_2           <= 3'd0;
+            sum_2             <= 15'd0;
+            word_2            <= 16'd0;
+            valid_2           <= 1'b0;
+            edges_2           <= 4'd0;
+            middle_eligible_2 <= 1'b0;
         end else begin
-            square_parts_2 <= square_parts;
-            cross_parts_2  <= cross_parts;
-            count_2        <= column_count;
-            sum_2          <= column_sum;
-            word_2         <= word_1;
-            valid_2        <= valid_1;
-            edges_2        <= edges_1;
+            square_parts_2    <= square_parts;
+            cross_parts_2     <= cross_parts;
+            count_2           <= column_count;
+            sum_2             <= column_sum;
+            word_2            <= word_1;
+            valid_2           <= valid_1;
+            edges_2           <= edges_1;
+            middle_eligible_2 <= eligible_1[2];
         end
     end
 
     // stage 3, sums of the square partial products
     wire [26:0] square_main = {3'd0, square_parts_2[23:0]} + {3'd0, square_parts_2[47:24]} + {3'd0, square_parts_2[71:48]} + {3'd0, square_parts_2[95:72]} + {3'd0, square_parts_2[119:96]};
     wire [14:0] square_cross = {3'd0, cross_parts_2[11:0]} + {3'd0, cross_parts_2[23:12]} + {3'd0, cross_parts_2[35:24]} + {3'd0, cross_parts_2[47:36]} + {3'd0, cross_parts_2[59:48]};
+    wire [23:0] middle_square = square_parts_2[71:48] + {5'd0, cross_parts_2[35:24], 7'd0};
 
     reg [26:0] square_main_3;
     reg [14:0] square_cross_3;
@@ -134,24 +138,30 @@ module pkf_window_stats #(
     reg [15:0] word_3;
     reg        valid_3;
     reg [3:0]  edges_3;
+    reg        middle_eligible_3;
+    reg [23:0] middle_square_3;
 
     always @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
-            square_main_3  <= 27'd0;
-            square_cross_3 <= 15'd0;
-            count_3        <= 3'd0;
-            sum_3          <= 15'd0;
-            word_3         <= 16'd0;
-            valid_3        <= 1'b0;
-            edges_3        <= 4'd0;
+            square_main_3     <= 27'd0;
+            square_cross_3    <= 15'd0;
+            count_3           <= 3'd0;
+            sum_3             <= 15'd0;
+            word_3            <= 16'd0;
+            valid_3           <= 1'b0;
+            edges_3           <= 4'd0;
+            middle_eligible_3 <= 1'b0;
+            middle_square_3   <= 24'd0;
         end else begin
-            square_main_3  <= square_main;
-            square_cross_3 <= square_cross;
-            count_3        <= count_2;
-            sum_3          <= sum_2;
-            word_3         <= word_2;
-            valid_3        <= valid_2;
-            edges_3        <= edges_2;
+            square_main_3     <= square_main;
+            square_cross_3    <= square_cross;
+            count_3           <= count_2;
+            sum_3             <= sum_2;
+            word_3            <= word_2;
+            valid_3           <= valid_2;
+            edges_3           <= edges_2;
+            middle_eligible_3 <= middle_eligible_2;
+            middle_square_3   <= middle_square;
         end
     end
 
@@ -163,6 +173,7 @@ module pkf_window_stats #(
     reg [187:0] columns;
     reg [31:0]  centre_words;
     reg [7:0]   centre_edges;
+    reg [49:0]  centre_parts;
 
     wire [26:0]  column_square = square_main_3 + {5'd0, square_cross_3, 7'd0};
     wire [46:0]  column_entry = {valid_3, word_3[15], count_3, sum_3, column_square};
@@ -198,19 +209,27 @@ module pkf_window_stats #(
 
     wire [27:0] newest_cross = window_used[0] ? {6'd0, square_cross_3, 7'd0} : 28'd0;
 
+    // the centre itself, which the centre column holds in its middle row
+    wire        centre_eligible = centre_parts[49];
+    wire [23:0] centre_square = centre_parts[48:25];
+    wire [11:0] centre_count = centre_eligible ? centre_words[27:16] : 12'd0;
+
+    // The centre is taken out of the far half, which has fewer operands. The
+    // far half can go below zero, so it is kept modulo the width of the
+    // window sum, and the window sum comes out exact.
     wire [3:0]  near_count = masked_counts[0] + masked_counts[1] + masked_counts[2];
     wire [15:0] near_sum = masked_sums[0] + masked_sums[1] + masked_sums[2];
     wire [27:0] near_square = masked_squares[0] + newest_cross + masked_squares[1] + masked_squares[2];
-    wire [3:0]  far_count = masked_counts[3] + masked_counts[4];
-    wire [15:0] far_sum = masked_sums[3] + masked_sums[4];
-    wire [27:0] far_square = masked_squares[3] + masked_squares[4];
+    wire [4:0]  far_count = {1'd0, masked_counts[3]} + {1'd0, masked_counts[4]} - {4'd0, centre_eligible};
+    wire [16:0] far_sum = {1'd0, masked_sums[3]} + {1'd0, masked_sums[4]} - {5'd0, centre_count};
+    wire [28:0] far_square = {1'd0, masked_squares[3]} + {1'd0, masked_squares[4]} - {5'd0, centre_square};
 
     reg [3:0]  near_count_4;
     reg [15:0] near_sum_4;
     reg [27:0] near_square_4;
-    reg [3:0]  far_count_4;
-    reg [15:0] far_sum_4;
-    reg [27:0] far_square_4;
+    reg [4:0]  far_count_4;
+    reg [16:0] far_sum_4;
+    reg [28:0] far_square_4;
     reg [15:0] word_4;
 
     always @(posedge pipeline_clk or negedge rst_n) begin
@@ -218,17 +237,19 @@ module pkf_window_stats #(
             columns       <= 188'd0;
             centre_words  <= 32'd0;
             centre_edges  <= 8'd0;
+            centre_parts  <= 50'd0;
             near_count_4  <= 4'd0;
             near_sum_4    <= 16'd0;
             near_square_4 <= 28'd0;
-            far_count_4   <= 4'd0;
-            far_sum_4     <= 16'd0;
-            far_square_4  <= 28'd0;
+            far_count_4   <= 5'd0;
+            far_sum_4     <= 17'd0;
+            far_square_4  <= 29'd0;
             word_4        <= 16'd0;
         end else begin
             columns       <= next_columns[187:0];
             centre_words  <= {centre_words[15:0], word_3};
             centre_edges  <= {centre_edges[3:0], edges_3};
+            centre_parts  <= {centre_parts[24:0], middle_eligible_3, middle_square_3};
             near_count_4  <= near_count;
             near_sum_4    <= near_sum;
             near_square_4 <= near_square;
@@ -252,9 +273,9 @@ module pkf_window_stats #(
             square_5 <= 29'd0;
             word_5   <= 16'd0;
         end else begin
-            count_5  <= {1'd0, near_count_4} + {1'd0, far_count_4};
-            sum_5    <= {1'd0, near_sum_4} + {1'd0, far_sum_4};
-            square_5 <= {1'd0, near_square_4} + {1'd0, far_square_4};
+            count_5  <= {1'd0, near_count_4} + far_count_4;
+            sum_5    <= {1'd0, near_sum_4} + far_sum_4;
+            square_5 <= {1'd0, near_square_4} + far_square_4;
             word_5   <= word_4;
         end
     end

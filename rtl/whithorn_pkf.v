@@ -88,7 +88,6 @@ module whithorn_pkf #(
     pkf_regs u_regs (
         .axil_clk        (axil_clk),
         .rst_n           (regs_rst_n),
-        .scan_en         (scan_en),
         .s_axil_awaddr   (s_axil_awaddr),
         .s_axil_awvalid  (s_axil_awvalid),
         .s_axil_awready  (s_axil_awready),
@@ -274,7 +273,6 @@ module whithorn_pkf #(
     pkf_pixel_out u_pixel_out (
         .clk           (clk),
         .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
         .en            (en),
         .centre_word   (strong_word),
         .centre_valid  (centre_valid),
