@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below came with a failing case. The plan was fixed as shown, and the last column names the test or run that covers the fix. Bench runs are the ``+test=`` runs of ``tb/whithorn_pkf_tb.sv``.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below came with a failing case. The plan was fixed as shown, and the last column names the test or run that covers the fix. DR-23 to DR-27 come from a second review of the plan, after the trial netlist, and each was run on the design as it then stood. Bench runs are the ``+test=`` runs of ``tb/whithorn_pkf_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR-19
      - A frame whose last pixel is not followed by a start of frame.
      - Low
-     - The next pixel starts a new frame and a framing error is counted.
+     - Superseded by DR-23.
      - Run ``framing``.
    * - DR-20
      - Ten to twelve stages a pass leave the 28-stage depth budget tight.
@@ -122,3 +122,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Low
      - Closed peaks wait and labels return late. The specification states the bound.
      - Run ``merges`` (vertical stripes).
+   * - DR-23
+     - One surplus pixel after a frame's 65,536th starts a new frame, and the real start of frame one pixel later is ignored as too early. Every later frame is then shifted by one pixel until a core reset.
+     - High
+     - A transfer after row 255, column 255 without a start of frame counts one framing error, and input is discarded up to the next start of frame, as after a core reset. Flush data must begin with a start of frame.
+     - Run ``framing`` (one surplus pixel, then a surplus run of 1,281 transfers, each followed by whole frames checked against the model). It failed on the previous RTL.
+   * - DR-24
+     - With the centre in its own window, *E*\ :sup:`2`/*V* never exceeds *n* − 1, so an unsaturated pixel of 4,000 over a flat background of 10 is not bright at 5.0 sigma. Thresholds from 4.9 upwards mark only saturated pixels.
+     - High
+     - The centre is left out of its own window in both passes. An empty pass-1 window gives *E* = 0, so the pixel is not bright unless saturated.
+     - Run ``thresholds`` (the spike at 5.0, 8.0 and 15.9375 sigma, in the middle, at an edge and in a corner, and a pixel surrounded by bad pixels). It failed on the previous RTL.
+   * - DR-25
+     - A root closing at a row end could be read for emission while that row end's flushes were still in flight, so its last run could be missed.
+     - Medium
+     - Emission of a closed root waits until every flush queued up to its closing row end has been written. In the previous RTL the read of each record word came after its write, so no wrong sum was produced, but 617 of 967 emissions in the workload started with such flushes in flight.
+     - An assertion in ``pkf_record_engine`` in every bench run, and runs ``framing`` and ``merges`` (peaks closing at row 255, column 255 and at cut frames, checked bit-exact). These runs also passed on the previous RTL.
+   * - DR-26
+     - ``clk`` and ``axil_clk`` arrive from separate branches of the chip's tree. Skew between the two pins is seen by no timing run, since the block's Liberty view has no register paths between the clocks.
+     - Medium
+     - Paths between the clocks carry a further 300 ps of setup and hold uncertainty, and the integration notes require the chip to hold the skew at the pins within that.
+     - Sign-off timing in ``func`` at both corners, with the uncertainty in the SDC.
+   * - DR-27
+     - Reset assertion reaches the output ports and the other domain through clear pins, whose clear-to-output arcs static timing does not time. The peak link could change several nanoseconds after the edge and be captured half cleared.
+     - Medium
+     - Registers that drive output ports, the counters and status flags that the register file reads, and the configuration registers that the core reads are reset through their data inputs on the ungated clock, so their reset is an ordinary timed path.
+     - Runs ``reset_core`` and ``reset_axil`` (outputs hold through the second edge and clear at the third), and sign-off timing of the paths from the synchronizers to those registers.
