@@ -35,33 +35,48 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# late clock arrival of a pin at the first corner, in ns
-proc arrival {pin} {
+# late clock arrival of a pin at a corner, the first by default, in ns
+proc arrival {pin {at ""}} {
+    if {$at eq ""} {
+        set at $::corner
+    }
     sta::worst_slack_cmd max
     set vertex [lindex [[get_pins $pin] vertices] 0]
     set times {}
     dict for {key time} [::clock_arrival::edges $vertex rise max] {
         lassign $key clock corner edge
-        if {$corner in [list $::corner default] && $edge eq "rise"} {
+        if {$corner in [list $at default] && $edge eq "rise"} {
             lappend times $time
         }
     }
     return [expr {1e9 * [tcl::mathfunc::max {*}$times]}]
 }
 
-# mean late latency of a clock's flops at the first corner, in ns, by name pattern
-proc mean_latency {clock {pattern *}} {
+# mean late latency of a clock's flops at a corner, in ns, by name pattern
+proc mean_latency {clock {pattern *} {at ""}} {
     set times {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set name [get_full_name $pin]
         if {[string match $pattern $name] && [string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend times [arrival $name]
+            lappend times [arrival $name $at]
         }
     }
     if {![llength $times]} {
         error "no $clock registers match $pattern"
     }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# earliest late latency of a clock's flops at a corner, in ns, by name pattern
+proc earliest_latency {clock pattern at} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match $pattern $name] && [string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend times [arrival $name $at]
+        }
+    }
+    return [tcl::mathfunc::min {*}$times]
 }
 
 # the ungated nets of a clock tree, with the pin that drives each
@@ -99,39 +114,47 @@ proc centre {iterms} {
 }
 
 # A tap is a buffer at the sinks, fed from the ungated net whose arrival,
-# plus the buffer and the wire to it, comes nearest the target. The wire is
-# judged by its Elmore delay at the platform's resistance and capacitance.
+# plus the buffer and the wire to it, comes nearest the target at every
+# corner of the session. The branches of the tree scale apart between the
+# corners, so a tap chosen at the slow corner alone can land late at the
+# fast one. The wire is judged by its Elmore delay at the platform's
+# resistance and capacitance.
+set tap_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
 set tap_cell sg13g2_buf_8
 set tap_delays {}
 proc wire_delay {length} {
     return [expr {1.8e-7 * $length * $length + 8.7e-5 * $length}]
 }
 
-# arrival and place of each ungated net's driver, taken once a round
+# arrivals and place of each ungated net's driver, taken once a round
 proc measure_tree {} {
-    global block
+    global block tap_corners
     set found {}
     dict for {net driver} [tree_nets clk] {
         if {$driver eq "clk" || [string match *clock_tap/X $driver] || [loads $net] >= 8} continue
         lassign [[$block findInst [file dirname $driver]] getLocation] x y
-        dict set found $net [list [arrival $driver] $x $y]
+        dict set found $net [list [lmap at $tap_corners {arrival $driver $at}] $x $y]
     }
     return $found
 }
 
-proc feed_tap {buffer target} {
-    global dbu tap_delays tree
+# targets and tap delays are lists, one a corner
+proc feed_tap {buffer targets} {
+    global dbu tap_delays tree tap_corners
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
-    set delay [expr {[dict exists $tap_delays [$buffer getName]] ? [dict get $tap_delays [$buffer getName]] : 0.25}]
+    set delays [expr {[dict exists $tap_delays [$buffer getName]] ? [dict get $tap_delays [$buffer getName]] : [lmap target $targets {expr {0.25 * $target / [lindex $targets 0]}}]}]
     lassign [$buffer getLocation] x y
     set best {}
     dict for {net entry} $tree {
-        lassign $entry early driver_x driver_y
+        lassign $entry earlies driver_x driver_y
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-        set miss [expr {abs($early + $delay + [wire_delay $distance] - $target)}]
+        set miss 0.0
+        foreach early $earlies delay $delays target $targets {
+            set miss [expr {max($miss, abs($early + $delay + [wire_delay $distance] - $target))}]
+        }
         lappend best [list [expr {$miss + 1e-4 * $distance}] $net]
     }
     set net [lindex [lsort -real -index 0 $best] 0 1]
@@ -141,7 +164,7 @@ proc feed_tap {buffer target} {
     }
 }
 
-proc tap {name iterms x y target} {
+proc tap {name iterms x y targets} {
     global block tap_cell
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] $name]
     $buffer setLocation $x $y
@@ -152,47 +175,53 @@ proc tap {name iterms x y target} {
     foreach iterm $iterms {
         $iterm connect $net
     }
-    feed_tap $buffer $target
+    feed_tap $buffer $targets
     return $buffer
 }
 
-# The macros are clocked ahead of their wrapper's registers, which gives the
-# read paths room and covers the macros' input hold.
+# The macros are clocked ahead of the earliest of their wrapper's registers,
+# which gives the read paths room and covers the macros' input hold. The
+# lead is 0.5 ns at the slow corner and shrinks with the latency at the
+# others.
 set macro_lead 0.5
 set tree [measure_tree]
+set scale [lmap at $tap_corners {expr {[mean_latency clk * $at] / [mean_latency clk * [lindex $tap_corners 0]]}}]
 set taps {}
 dict for {name iterms} $macro_clocks {
     set wrapper [file rootname $name]
-    set target [expr {[mean_latency clk $wrapper.*] - $macro_lead}]
+    set targets [lmap at $tap_corners factor $scale {expr {[earliest_latency clk $wrapper.* $at] - $macro_lead * $factor}}]
     set macro [$block findInst $name]
     set box [$macro getBBox]
     lassign [centre $iterms] x y
     set gap [expr {round(($halo + 2.0) * $dbu)}]
     set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $gap : [$box yMax] + $gap}]
-    set buffer [tap ${wrapper}.clock_tap $iterms $x $y $target]
-    dict set taps [$buffer getName] [list $target $name/A_CLK]
+    set buffer [tap ${wrapper}.clock_tap $iterms $x $y $targets]
+    dict set taps [$buffer getName] [list $targets $name/A_CLK]
 }
 
 # The enable register is clocked a little early, because its loads include
 # the clock gates, which sit near the root of the tree. It stays within the
 # spread of the port registers.
 set enable_lead 0.25
-set target [expr {[mean_latency clk] - $enable_lead}]
+set targets [lmap at $tap_corners factor $scale {expr {[mean_latency clk * $at] - $enable_lead * $factor}}]
 lassign [[$enable_clock getInst] getLocation] x y
-set buffer [tap u_pixel_in.clock_tap [list $enable_clock] $x $y $target]
-dict set taps [$buffer getName] [list $target u_pixel_in.en_reg/CLK]
+set buffer [tap u_pixel_in.clock_tap [list $enable_clock] $x $y $targets]
+dict set taps [$buffer getName] [list $targets u_pixel_in.en_reg/CLK]
 
-# Each tap is fed again with the delay it showed until it lands within
-# 60 ps of its target.
+# Each tap is fed again with the delays it showed until it lands within
+# 60 ps of its target at every corner.
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set tree [measure_tree]
     set moved 0
     dict for {name entry} $taps {
-        lassign $entry target pin
+        lassign $entry targets pin
         set buffer [$block findInst $name]
-        set missed [expr {[arrival $pin] - $target}]
-        if {abs($missed) <= 0.06} continue
+        set worst 0.0
+        foreach at $tap_corners target $targets {
+            set worst [expr {max($worst, abs([arrival $pin $at] - $target))}]
+        }
+        if {$worst <= 0.06} continue
         set feed [[$buffer findITerm A] getNet]
         foreach iterm [$feed getITerms] {
             if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
@@ -202,8 +231,8 @@ for {set round 0} {$round < 3} {incr round} {
         lassign [$driver getLocation] driver_x driver_y
         lassign [$buffer getLocation] x y
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-        dict set tap_delays $name [expr {[arrival $pin] - [arrival [$driver getName]/X] - [wire_delay $distance]}]
-        feed_tap $buffer $target
+        dict set tap_delays $name [lmap at $tap_corners {expr {[arrival $pin $at] - [arrival [$driver getName]/X $at] - [wire_delay $distance]}}]
+        feed_tap $buffer $targets
         incr moved
     }
     if {!$moved} break
@@ -271,10 +300,14 @@ puts $report_file "corner $corner, placed, estimated wires"
 puts $report_file [format "clk registers, mean latency %.3f ns" [mean_latency clk]]
 puts $report_file [format "axil_clk registers, mean latency %.3f ns, after %d delay buffers" [mean_latency axil_clk] $stages]
 puts $report_file [format "core registers crossing to axil_clk, mean latency %.3f ns" [crossing_latency]]
-puts $report_file "tap target arrival"
+puts $report_file "tap, then target and arrival at each of $tap_corners"
 dict for {name entry} $taps {
-    lassign $entry target pin
-    puts $report_file [format "%-40s %.3f %.3f" $pin $target [arrival $pin]]
+    lassign $entry targets pin
+    set line [format "%-40s" $pin]
+    foreach at $tap_corners target $targets {
+        append line [format " %.3f %.3f" $target [arrival $pin $at]]
+    }
+    puts $report_file $line
 }
 close $report_file
 utl::redirectFileAppendBegin $reports/clock_tree.rpt

@@ -85,7 +85,7 @@ $(FLOW_OUT)/reports/congestion.rpt: $(FLOW_OUT)/congestion.stamp
 	$(call run,congestion,$(OPENROAD) flow/congestion.tcl,$@)
 
 # Timing repair sees both corners at once, setup at the slow one and hold
-# at the fast one.
+# at the fast one, after the tree and again on the global route.
 $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/detail_place.odb
 $(FLOW_OUT)/cts.stamp: STAMP_INPUTS = $(FLOW_OUT)/detail_place.odb flow/cts.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp
@@ -94,7 +94,7 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/cts.odb
 $(FLOW_OUT)/route.stamp: STAMP_INPUTS = $(FLOW_OUT)/cts.odb flow/route.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
-	$(call run,route,$(OPENROAD) flow/route.tcl,$@)
+	$(call run,route,env CORNERS="slow fast" $(OPENROAD) flow/route.tcl,$@)
 
 $(FLOW_OUT)/detail_route.stamp: $(FLOW_OUT)/route.odb
 $(FLOW_OUT)/detail_route.stamp: STAMP_INPUTS = $(FLOW_OUT)/route.odb flow/detail_route.tcl flow/open.tcl $(FLOW_COMMON)

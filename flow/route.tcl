@@ -5,23 +5,42 @@ read_constraints
 source $platform/setRC.tcl
 set_dont_use $flow_dont_use
 
-# The router gets more of each layer than placement planned with, because
-# the clock tree and the hold buffers crowd the band around the record macros.
+# The adjustments that placement planned with keep Metal2 and Metal3 loose,
+# which shortens detailed routing.
 set_routing_layers -signal $route_layers
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# Overflow left after the router's own iterations is reported here and
-# stops nothing, so that the detailed router can show where it remains.
 utl::teeFileBegin $reports/route_congestion.rpt
-global_route -congestion_iterations 25 -allow_congestion -congestion_report_file $reports/route_congestion.drc -verbose
+global_route -congestion_iterations 25 -congestion_report_file $reports/route_congestion.drc -verbose
 utl::teeFileEnd
 
-# Antennas are judged here and repaired after detailed routing, because
-# each repair on a congested global route reruns all of its iterations.
+# Repair on the routed guides, since detours around the macros and the
+# routed clock nets move both data and clock arrivals from the estimates.
+# Each change is routed incrementally.
+set hold_margin 0.05
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Diodes go in on the global route, so the detailed router places their
+# wires with the rest.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 check_antennas -report_file $reports/route_antennas.rpt
+
 global_connect
 check_supplies
 check_placement -verbose

@@ -54,8 +54,8 @@ set aspect_ratio 1.4
 set core_margin {10.08 11.34}
 set halo 20.0
 set south_gap 40.0
-set record_channel 100.0
-set record_east_gap 40.0
+set record_channel 240.0
+set record_east_gap 110.0
 set mouth_depth 30.0
 set row_min_width 14.0
 set manufacturing_grid 0.005
@@ -73,7 +73,8 @@ set macro_strap_pitch 20.0
 
 # placement
 set place_density 0.58
-set flow_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
+# Repair keeps off buf_1, which it chose for nets of 0.2 pF with 1.3 ns slews.
+set flow_dont_use {sg13g2_IOPad* sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
 
 # scan
 set scan_chains 24

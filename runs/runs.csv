@@ -5,3 +5,5 @@ R03,3a8c13b,detailed placement,0.027,0.000,-0.265,0,,1168051,"slow setup, fast h
 R03,da763ad,detailed placement,0.024,0.000,-0.266,,,1169644,"clean clone after the CI run; en +2.627/+0.971 ns, broadcast +0.263/+0.734 ns (slow setup/hold, estimates)"
 R05,a42ff0a,clock tree,-0.329,-1.674,-0.026,,,1286769,"clk 3.615 ns, axil_clk 3.594 ns mean insertion; estimated wires"
 R05,a42ff0a,global route,-7.578,-594.957,-1.280,5921,,1286769,"overflow all around the record pair; 139 antenna nets; detailed-route trial stopped at 16,740 violations (70% of first iteration)"
+R06,ba5356f+floorplan,clock tree,-0.007,-0.007,0.027,,,1271245,"240 um record channel, 110 um east corridor, taps aimed at both corners; R05 netlist; estimated wires"
+R06,ba5356f+floorplan,global route,-1.532,-116.489,-0.208,0,,1271245,"no repair on the global route yet; record-engine paths with 0.85 ns clock skew and buf_1 stages"
