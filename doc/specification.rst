@@ -266,9 +266,9 @@ Data flows west to east. Pixels enter on the west edge. The row-store macros sta
      - South edge from the west corner, MX, pins facing north, with a 40 um gap near the middle for ``clk`` and ``rst_n``
    * - REC0, REC1
      - ``u_record_engine.u_ram_lo``, ``u_ram_hi``
-     - East end of the central band, REC0 in R0 over REC1 in MX, about 100 um between their pin edges
+     - East end of the central band, REC0 in R0 over REC1 in MX, 240 um between their pin edges, 110 um from the east edge of the core
 
-Macros keep a 20 um halo, and the channel mouths get soft placement blockages. The peak queue and the register file fill the north-east corner east of RS2, under the ``s_axil_*`` pins. ``m_peak_*`` leave on the east edge beside the channel's east mouth and ``m_axis_*`` on the east edge below the record pair. The test pins use the free south-east segment.
+Macros keep a 20 um halo, and the channel mouths get soft placement blockages. No layer below Metal5 crosses a macro, so every net between the channel and the rest of the block leaves through a mouth. The channel is therefore wide enough to hold the record engine's 1,250 flops and their logic (about 0.12 mm\ :sup:`2`) inside it, and the corridor east of the pair holds the peak queue's link registers and the east-edge wires. A 100 um channel overflowed global routing by 5,921 edges, because the record engine and the peak queue spilled around the ends of the pair (R05, R06 in ``runs/``). The peak queue and the register file fill the north-east corner east of RS2, under the ``s_axil_*`` pins. ``m_peak_*`` leave on the east edge beside the channel's east mouth and ``m_axis_*`` on the east edge below the record pair. The test pins use the free south-east segment.
 
 Sizes
 ^^^^^
