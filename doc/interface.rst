@@ -169,7 +169,7 @@ A peak leaves as two beats. The second beat has ``m_peak_tlast`` high. A peak's 
 
 The photon count of a saturated pixel is its bits 11:0 as received. All sums are exact for any peak of one frame. The centroid is the column sum or row sum divided by the intensity, which is left to the receiver.
 
-The block holds up to eight peaks waiting to be sent. A peak that closes while eight are waiting is dropped. It increments ``DROP_COUNT`` and sets ``STATUS.DROP``. ``PEAK_COUNT`` increments when the second beat of a peak is taken. While ``CONTROL.PEAK_ENABLE`` was low at the start of the peak's frame, its peaks are discarded without being counted.
+The block holds up to eight peaks waiting to be sent. A peak that closes while eight are waiting is dropped. It increments ``DROP_COUNT`` and sets ``STATUS.DROP``. ``PEAK_COUNT`` increments in the cycle after the second beat of a peak is taken. While ``CONTROL.PEAK_ENABLE`` was low at the start of the peak's frame, its peaks are discarded without being counted.
 
 The order in which closed peaks are sent is not specified. Each record carries its frame number, and a receiver that needs an order must sort. A peak is normally sent within one row time (256 accepted pixels) of its last row, unless the link is stalled.
 

@@ -108,13 +108,24 @@ module pkf_peak_queue (
     assign m_peak_tvalid = beat_valid;
     assign m_peak_tlast  = beat_last;
 
+    // The link's ready arrives late in the cycle, so a sent peak is counted
+    // one cycle later.
+    reg sent_event;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            sent_event <= 1'b0;
+        else
+            sent_event <= sent;
+    end
+
     // counters and status flag
     always @(posedge clk) begin
         if (!rst_n)
             peak_count <= 32'd0;
         else if (counter_clear)
             peak_count <= 32'd0;
-        else if (sent)
+        else if (sent_event)
             peak_count <= peak_count + 32'd1;
     end
 
