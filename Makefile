@@ -51,9 +51,24 @@ ci: test
 cases:
 	python3 tests/cases/generate.py
 
-# whole sign-off from a clean checkout
-signoff: final
-	signoff run $(CONFIG) --out build/signoff/$(TOP)
+# whole sign-off from a clean checkout: the command, then the project's own
+# checks on the final netlist and the routed database with the command's
+# extracted parasitics, all of them run whatever the verdict
+SIGNOFF_OUT := build/signoff/$(TOP)
+
+signoff/$(TOP).power.toml: $(BUILD)/pdn.odb scripts/power_sources.tcl
+	openroad -exit -no_init scripts/power_sources.tcl
+
+signoff: final signoff/$(TOP).power.toml
+	@status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks \
+	    RESET_NETLISTS="$(BUILD)/synth.v $(BUILD)/final.v" \
+	    SCAN_SOURCE=$(BUILD)/final.odb \
+	    TARGETS_ODB=$(BUILD)/final.odb \
+	    TARGETS_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow.spef \
+	    TARGETS_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast.spef || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff

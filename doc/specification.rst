@@ -334,3 +334,8 @@ Port budgets are counted from the mean clock arrival at the port registers.
      - 7.3 ns
 
 Corners are the kit's ``slow_1p08V_125C`` (setup), ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (hold). The kit's fast SRAM view is characterised at 1.32 V and −55 °C and is paired by role with the standard cells' fast corner.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. The die-area goal follows from the frozen netlist at 53% starting utilization: 2,026.56 x 1,455.30 um, or 2.949 mm\ :sup:`2`, which ``signoff/whithorn_pkf.toml`` holds as a goal on ``die_area_um2``.

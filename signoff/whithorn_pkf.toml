@@ -1,4 +1,4 @@
-include = "signoff/whithorn_pkf.limits.toml"
+include = ["signoff/whithorn_pkf.limits.toml", "signoff/whithorn_pkf.power.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
@@ -72,3 +72,8 @@ name = "s_axil_*"
 modes = ["scan_shift"]
 input_ns = [0.0, 7.3]
 output_ns = [0.0, 7.3]
+
+# die of the frozen netlist at 53% starting utilization (RTL freeze, specification)
+[[goal]]
+figure = "die_area_um2"
+max = 2949300
