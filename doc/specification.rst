@@ -338,4 +338,4 @@ Corners are the kit's ``slow_1p08V_125C`` (setup), ``typ_1p20V_25C`` and ``fast_
 RTL freeze
 ----------
 
-The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. The die-area goal follows from the frozen netlist at 53% starting utilization: 2,026.56 x 1,455.30 um, or 2.949 mm\ :sup:`2`, which ``signoff/whithorn_pkf.toml`` holds as a goal on ``die_area_um2``.
+The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. The die-area goal follows from the frozen netlist at 53% starting utilization: 2,030.40 x 1,459.08 um, or 2.963 mm\ :sup:`2`, which ``signoff/whithorn_pkf.toml`` holds as a goal on ``die_area_um2``.

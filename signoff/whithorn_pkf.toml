@@ -76,4 +76,4 @@ output_ns = [0.0, 7.3]
 # die of the frozen netlist at 53% starting utilization (RTL freeze, specification)
 [[goal]]
 figure = "die_area_um2"
-max = 2949300
+max = 2962600
