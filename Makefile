@@ -66,8 +66,8 @@ signoff: final signoff/$(TOP).power.toml
 	    RESET_NETLISTS="$(BUILD)/synth.v $(BUILD)/final.v" \
 	    SCAN_SOURCE=$(BUILD)/final.odb \
 	    TARGETS_ODB=$(BUILD)/final.odb \
-	    TARGETS_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow.spef \
-	    TARGETS_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast.spef || status=1; \
+	    TARGETS_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    TARGETS_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 
 clean:

@@ -169,7 +169,7 @@ proc tap {name iterms x y targets} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach iterm $iterms {
@@ -274,7 +274,7 @@ while {1} {
         set buffer [odb::dbInst_create $block $delay_cell axil_clk_delay_$stages]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block axil_clk_delay_$stages]
+        set net [odb::dbNet_create $block axil_clk_delay_${stages}_out]
         $net setSigType CLOCK
         foreach iterm [$root getITerms] {
             $iterm disconnect

@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_db $out/detail_route.odb
+read_db $out/eco.odb
 
 # Plain fill only, because the kit's decap cells break M1.b next to routed wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -10,7 +10,7 @@ OPENROAD := openroad -exit -no_init
 FLOW_TOOLS = $(PDK_ROOT) $(FLOW_HOME) $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version 2>/dev/null | head -1)
 FLOW_COMMON := flow/settings.tcl
 
-.PHONY: synth floorplan scan_replace pdn place detail_place congestion cts route detail_route final gds FORCE
+.PHONY: synth floorplan scan_replace pdn place detail_place congestion cts route detail_route eco final gds FORCE
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -22,6 +22,7 @@ congestion: $(FLOW_OUT)/reports/congestion.rpt
 cts: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/reports/timing_cts_slow.rpt $(FLOW_OUT)/reports/timing_cts_fast.rpt
 route: $(FLOW_OUT)/route.odb $(FLOW_OUT)/reports/timing_route_slow.rpt $(FLOW_OUT)/reports/timing_route_fast.rpt
 detail_route: $(FLOW_OUT)/detail_route.odb $(FLOW_OUT)/reports/timing_detail_route_slow.rpt $(FLOW_OUT)/reports/timing_detail_route_fast.rpt
+eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(FLOW_OUT)/reports/layout.png $(FLOW_OUT)/reports/timing_final_slow.rpt $(FLOW_OUT)/reports/timing_final_fast.rpt
 gds: $(FLOW_OUT)/final.gds $(FLOW_OUT)/reports/layout.png
 
@@ -101,8 +102,14 @@ $(FLOW_OUT)/detail_route.stamp: STAMP_INPUTS = $(FLOW_OUT)/route.odb flow/detail
 $(FLOW_OUT)/detail_route.odb: $(FLOW_OUT)/detail_route.stamp
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl,$@)
 
-$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/detail_route.odb
-$(FLOW_OUT)/final.stamp: STAMP_INPUTS = $(FLOW_OUT)/detail_route.odb flow/final.tcl flow/scan_report.tcl flow/open.tcl $(FLOW_COMMON)
+# hold and electrical repair on the routed database, every corner loaded
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/detail_route.odb
+$(FLOW_OUT)/eco.stamp: STAMP_INPUTS = $(FLOW_OUT)/detail_route.odb flow/eco.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
+	$(call run,eco,env CORNERS="slow typical fast" $(OPENROAD) flow/eco.tcl,$@)
+
+$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/eco.odb
+$(FLOW_OUT)/final.stamp: STAMP_INPUTS = $(FLOW_OUT)/eco.odb flow/final.tcl flow/scan_report.tcl flow/open.tcl $(FLOW_COMMON)
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.stamp
 	$(call run,final,$(OPENROAD) flow/final.tcl,$@)
 $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/reports/scan_chains.rpt: $(FLOW_OUT)/final.odb ;
