@@ -7,3 +7,7 @@ R05,a42ff0a,clock tree,-0.329,-1.674,-0.026,,,1286769,"clk 3.615 ns, axil_clk 3.
 R05,a42ff0a,global route,-7.578,-594.957,-1.280,5921,,1286769,"overflow all around the record pair; 139 antenna nets; detailed-route trial stopped at 16,740 violations (70% of first iteration)"
 R06,ba5356f+floorplan,clock tree,-0.007,-0.007,0.027,,,1271245,"240 um record channel, 110 um east corridor, taps aimed at both corners; R05 netlist; estimated wires"
 R06,ba5356f+floorplan,global route,-1.532,-116.489,-0.208,0,,1271245,"no repair on the global route yet; record-engine paths with 0.85 ns clock skew and buf_1 stages"
+R07,98935c2,detailed placement,0.034,0.000,,,,,"frozen RTL; 72,126 cells of which 7,486 buffers; ideal clocks, estimated wires"
+R08,98935c2,global route,-0.187,-0.546,-0.227,0,,1347577,"after repair on the global route at both corners; 28 hold endpoints left, mostly scan paths"
+R08,98935c2,detailed route,0.560,0.000,-0.496,0,0,1347620,"flow's extraction at nominal RC; hold in the flow's SDC with scan_en free (474 endpoints); antennas 0"
+R08,98935c2,sign-off,-0.618,,-0.356,0,,1347620,"signoff run: setup slow, worst hold over corners (fast -0.261 on 192); LVS, IR, power, gatesim, equiv pass; see r08_first_signoff.rst"

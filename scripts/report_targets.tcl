@@ -122,9 +122,16 @@ proc clock_network {port} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-        dict set network fanout [expr {max([dict get $network fanout], [llength $loads])}]
+        set diodes 0
+        foreach pin $loads {
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_antennanp"} {
+                incr diodes
+            }
+        }
+        dict set network fanout [expr {max([dict get $network fanout], [llength $loads] - $diodes)}]
         foreach pin $loads {
             set inst [get_cells -of_objects $pin]
+            if {[get_property $inst ref_name] eq "sg13g2_antennanp"} continue
             if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
                 dict incr network buffers
             } elseif {[get_property $inst is_clock_gate]} {

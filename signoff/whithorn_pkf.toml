@@ -3,10 +3,14 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
 
+# the flow's output folder, which -D build=... can move
+[vars]
+build = "build/whithorn_pkf"
+
 [files]
-synth = "build/whithorn_pkf/synth.v"
-odb = "build/whithorn_pkf/final.odb"
-gds = "build/whithorn_pkf/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,11 +32,16 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "each reset pin is taken through its own two-stage synchronizer, whose output asserts and releases the domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n"]
-modes = ["scan_shift"]
-reason = "test_mode bypasses the synchronizers in scan shift so that the tester drives every reset directly"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access is answered OKAY, since unmapped addresses read as zero and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
+reason = "registers are whole 32-bit words with at most 12 bits written, and input bits 15:14 are reserved"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
