@@ -102,11 +102,14 @@ $(FLOW_OUT)/detail_route.stamp: STAMP_INPUTS = $(FLOW_OUT)/route.odb flow/detail
 $(FLOW_OUT)/detail_route.odb: $(FLOW_OUT)/detail_route.stamp
 	$(call run,detail_route,$(OPENROAD) flow/detail_route.tcl,$@)
 
-# hold and electrical repair on the routed database, every corner loaded
+# Hold and electrical repair on the routed database, every corner loaded.
+# Its rerouting does not converge yet (R08), so the repair stays off unless
+# ECO_REPAIR=1 is given, and the stage then only checks the names.
+ECO_REPAIR ?= 0
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/detail_route.odb
 $(FLOW_OUT)/eco.stamp: STAMP_INPUTS = $(FLOW_OUT)/detail_route.odb flow/eco.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
-	$(call run,eco,env CORNERS="slow typical fast" $(OPENROAD) flow/eco.tcl,$@)
+	$(call run,eco,env CORNERS="slow typical fast" ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl,$@)
 
 $(FLOW_OUT)/final.stamp: $(FLOW_OUT)/eco.odb
 $(FLOW_OUT)/final.stamp: STAMP_INPUTS = $(FLOW_OUT)/eco.odb flow/final.tcl flow/scan_report.tcl flow/open.tcl $(FLOW_COMMON)

@@ -63,4 +63,6 @@ The full ECO stage (repair of slew and capacitance on the extracted wires, then 
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2029.92, 832.86) end=(2029.44, 833.28), layer Metal3 on net m_peak_tdata[28]
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(21.07, 148.18) end=(16.8, 149.1), layer Metal2 on net net21156
 
-The router cannot read back its own off-track steps to ports and macro pins. The stage now removes the wires of every net on a port or a macro pin before routing again, and that trial was still running when this record was written. Nine record-engine carry registers were left out of the hold repair because their setup slack was below the 0.5 ns reserve.
+The router cannot read back its own off-track steps to ports and macro pins. A second trial removed the wires of every net on a port or a macro pin as well (3,636 nets in all). Its router passed that point but held 527,930 violations after its first iteration, against 19,220 for the whole design from scratch, and was stopped. The repair part of the stage is therefore off in the flow (``ECO_REPAIR=0``) until its rerouting converges. Nine record-engine carry registers were left out of the hold repair because their setup slack was below the 0.5 ns reserve.
+
+The KLayout DRC decks of sign-off were still running on this GDS when this record was written, so DRC has no result here.

@@ -22,7 +22,7 @@ Figures come from the runs in `runs/` at the commits named there. R08 is the sig
 | Port registers | within 500 ps of the mean arrival | 5 peak-link registers 0.595 ns away | R08, 98935c2 |
 | Clock slew at typical | 150 ps | 58 pins over, worst 229 ps | R08, 98935c2 |
 | Global route | no overflow | 0 overflow | R08, 98935c2 |
-| DRC, antennas, LVS | clean | router 0 violations, antennas 0, LVS pass; KLayout DRC see `runs/r08_first_signoff.rst` | R08, 98935c2 |
+| DRC, antennas, LVS | clean | router 0 violations, antennas 0, LVS pass; the KLayout DRC decks had not finished | R08, 98935c2 |
 | Static IR drop | within 3% per rail, fed at the TopMetal1 pins under the chip's TopMetal2 | pass | R08, 98935c2 |
 | Frame rate | at least 2,000 Hz | 2,098.1 Hz (bench `workload`, continuous TVALID) | R07, 98935c2 |
 | Latency | constant, at most 1,056 accepted pixels | 1,054, constant in every run, also with 1 to 64-cycle gaps | R07, 98935c2 |
@@ -36,7 +36,7 @@ Figures come from the runs in `runs/` at the commits named there. R08 is the sig
 
 ## Open items
 
-- Setup misses by 0.618 ns at the slow corner in the record engine, behind one weak gate on a 260 fF net, and 41 pins miss the slew limit (R08). The ECO stage `flow/eco.tcl` repairs slew and capacitance and adds delay cells for the hold misses on the routed database. Its first trial stopped in detailed routing on wires to ports and macro pins (DRT-1010), and the trial with those nets rerouted has not been signed off yet.
+- Setup misses by 0.618 ns at the slow corner in the record engine, behind one weak gate on a 260 fF net, and 41 pins miss the slew limit (R08). The ECO stage `flow/eco.tcl` repairs slew and capacitance and adds delay cells for the hold misses on the routed database, but its rerouting does not converge yet (527,930 violations after the first iteration), so the flow runs it with the repair off (`ECO_REPAIR=0`).
 - Five peak-link registers sit 0.595 ns from the mean `clk` arrival, and 58 clock pins exceed 150 ps of slew at the typical corner (R08). Both belong to the next clock tree.
 - `signoff/pending` lists each miss with its figure.
 - The design is about twice the 33,000 cells that the requirements estimate, although within the 66,000 that the limits plan (R01, R08).
