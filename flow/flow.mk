@@ -32,7 +32,7 @@ gds: $(FLOW_OUT)/final.gds $(FLOW_OUT)/reports/layout.png
 # only to be computed after it.
 define stamp
 	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
-	@{ sha256sum $(2) 2>/dev/null; echo "$(FLOW_TOOLS)"; } | sha256sum > $(1).new
+	@{ sha256sum $(2) 2>/dev/null; echo "$(FLOW_TOOLS)"; echo "$(STAMP_SETTINGS)"; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -108,6 +108,7 @@ $(FLOW_OUT)/detail_route.odb: $(FLOW_OUT)/detail_route.stamp
 ECO_REPAIR ?= 0
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/detail_route.odb
 $(FLOW_OUT)/eco.stamp: STAMP_INPUTS = $(FLOW_OUT)/detail_route.odb flow/eco.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
+$(FLOW_OUT)/eco.stamp: STAMP_SETTINGS = ECO_REPAIR=$(ECO_REPAIR)
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
 	$(call run,eco,env CORNERS="slow typical fast" ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl,$@)
 
