@@ -10,7 +10,7 @@ The picture is the routed layout of run R08 (RTL frozen at commit 98935c2): row-
 
 ## Targets
 
-Figures come from the runs in `runs/` at the commits named there. R08 is the sign-off run on the frozen RTL with the flow of 98935c2. Sign-off extracts its own parasitics, so its figures are routed and extracted; earlier figures rest on estimated wires and are estimates. CI (`.ci/run`) passed on a clean clone at commit 256182a in 18.7 minutes.
+Figures come from the runs in `runs/` at the commits named there. R08 is the sign-off run on the frozen RTL with the flow of 98935c2. Sign-off extracts its own parasitics, so its figures are routed and extracted; earlier figures rest on estimated wires and are estimates. CI (`.ci/run`) passed on a clean clone at commit 138e3be in 16.6 minutes.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
