@@ -38,7 +38,9 @@ The clock-tree script gave each delay buffer and tap buffer a net of the same na
    * - clocks
      - five peak-link registers 0.595 ns from the mean ``clk`` arrival (limit 0.5 ns), 58 clock pins over 150 ps of slew at the typical corner (worst 229 ps)
    * - drc
-     - see below
+     - pass, 0 violations
+   * - record
+     - no row in ``runs/signoff.csv`` yet
 
 The record-engine setup miss is a single ``o21ai_1`` driving a 260 fF net with a 3.8 ns slew, which also accounts for most of the slew misses. The flow's own extraction at nominal RC had read this database at +0.560 ns, so the miss comes with sign-off's maximum RC. The hold misses were left by repair on the global route (RSZ-0064), mostly shift paths where the chain crosses from a gated branch of the tree to a free one, 0.46 ns apart at the fast corner.
 
@@ -65,4 +67,4 @@ The full ECO stage (repair of slew and capacitance on the extracted wires, then 
 
 The router cannot read back its own off-track steps to ports and macro pins. A second trial removed the wires of every net on a port or a macro pin as well (3,636 nets in all). Its router passed that point but held 527,930 violations after its first iteration, against 19,220 for the whole design from scratch, and was stopped. The repair part of the stage is therefore off in the flow (``ECO_REPAIR=0``) until its rerouting converges. Nine record-engine carry registers were left out of the hold repair because their setup slack was below the 0.5 ns reserve.
 
-The KLayout DRC decks of sign-off were still running on this GDS when this record was written, so DRC has no result here.
+The KLayout DRC decks of sign-off found no violation on this GDS (``drc_violations`` 0, after 84 minutes), with the SRAM macros read as black boxes and density not checked. Static IR drop was 0.19% (2.3 mV) at 111 mW, with the supplies fed at the 259 crossing points of ``signoff/whithorn_pkf.power.toml``. The run's last check, ``record``, stopped because ``runs/signoff.csv`` has no row yet. Figures go there with ``--record`` once timing closes.

@@ -6,7 +6,7 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 The picture is the routed layout of run R08 (RTL frozen at commit 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band.
 
-**Status.** The design has been routed to GDS with no routing violation, and `signoff run` has read it in both modes at every corner. LVS, IR drop, power, equivalence, the gate-level bench, routing and antenna checks pass. Setup, hold, slew and clock skew still miss (below), so the block is not signed off. The RTL is frozen at 98935c2 (see the specification).
+**Status.** The design has been routed to GDS with no routing violation, and `signoff run` has read it in both modes at every corner. DRC, LVS, IR drop, power, equivalence, the gate-level bench, routing and antenna checks pass. Setup, hold, slew and clock skew still miss (below), so the block is not signed off. The RTL is frozen at 98935c2 (see the specification).
 
 ## Targets
 
@@ -22,8 +22,8 @@ Figures come from the runs in `runs/` at the commits named there. R08 is the sig
 | Port registers | within 500 ps of the mean arrival | 5 peak-link registers 0.595 ns away | R08, 98935c2 |
 | Clock slew at typical | 150 ps | 58 pins over, worst 229 ps | R08, 98935c2 |
 | Global route | no overflow | 0 overflow | R08, 98935c2 |
-| DRC, antennas, LVS | clean | router 0 violations, antennas 0, LVS pass; the KLayout DRC decks had not finished | R08, 98935c2 |
-| Static IR drop | within 3% per rail, fed at the TopMetal1 pins under the chip's TopMetal2 | pass | R08, 98935c2 |
+| DRC, antennas, LVS | clean | KLayout DRC 0 violations (macros as black boxes, density not checked), router 0, antennas 0, LVS pass | R08, 98935c2 |
+| Static IR drop | within 3% per rail, fed at the TopMetal1 pins under the chip's TopMetal2 | 0.19% (2.3 mV) at 111 mW from the gate-level workload, typical corner | R08, 98935c2 |
 | Frame rate | at least 2,000 Hz | 2,098.1 Hz (bench `workload`, continuous TVALID) | R07, 98935c2 |
 | Latency | constant, at most 1,056 accepted pixels | 1,054, constant in every run, also with 1 to 64-cycle gaps | R07, 98935c2 |
 | Outline | about 1.4:1, long axis east-west | 2030.4 x 1459.1 um, 1.392:1 | R08, 98935c2 |
