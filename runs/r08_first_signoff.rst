@@ -42,7 +42,7 @@ The clock-tree script gave each delay buffer and tap buffer a net of the same na
    * - record
      - no row in ``runs/signoff.csv`` yet
 
-The record-engine setup miss is a single ``o21ai_1`` driving a 260 fF net with a 3.8 ns slew, which also accounts for most of the slew misses. The flow's own extraction at nominal RC had read this database at +0.560 ns, so the miss comes with sign-off's maximum RC. The hold misses were left by repair on the global route (RSZ-0064), mostly shift paths where the chain crosses from a gated branch of the tree to a free one, 0.46 ns apart at the fast corner.
+The record-engine setup miss is a single ``o21ai_1`` driving a 260 fF net with a 3.8 ns slew, which also accounts for most of the slew misses. The flow's own extraction at nominal RC had read this database at +0.560 ns, which points to the maximum RC of sign-off on that slow net. The hold misses were left by repair on the global route (RSZ-0064), mostly shift paths where the chain crosses from a gated branch of the tree to a free one, 0.46 ns apart at the fast corner.
 
 The own checks passed on this run: the four-state reset simulation on the RTL, ``synth.v`` and ``final.v``, the scan shift through all 24 chains of the final netlist (416 flops each in chains 0 to 22, 71 in chain 23), and the targets report with sign-off's parasitics at both corners.
 
