@@ -32,7 +32,7 @@ The clock-tree script gave each delay buffer and tap buffer a net of the same na
    * - structure, crossings
      - failed on four constant response bits, 30 unread inputs and a crossing entry for ``scan_shift``, a mode that the check does not search. Listed under ``[[allow]]`` with reasons and the entry removed, after which both passed (``--only structure,crossings`` on the same database)
    * - slack
-     - setup −0.618 ns at the slow corner (10 endpoints, record-engine carry adds), hold −0.261 ns at the fast corner (192 endpoints), −0.280 ns typical (26), −0.356 ns slow (8), mostly scan paths between gated and free branches of the tree; recovery −0.011 ns (8 of 9,318 clear pins)
+     - setup −0.618 ns at the slow corner (10 endpoints; the five in the report are the record engine's carry adds and row sum), hold −0.261 ns at the fast corner (192 endpoints), −0.280 ns typical (26), −0.356 ns slow (8), mostly scan paths between gated and free branches of the tree; recovery −0.011 ns (8 of 9,318 clear pins)
    * - electrical
      - 41 pins over the slew limit (worst 3.84 ns on an ``o21ai_1`` driving 260 fF), 8 pins over capacitance
    * - clocks

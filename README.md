@@ -14,7 +14,7 @@ Figures come from the runs in `runs/` at the commits named there. R08 is the sig
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 7.2727 ns, 220 ps uncertainty, 5% OCV | −0.618 ns on 10 record-engine endpoints (sign-off, max RC) | R08, 98935c2 |
+| Core clock, setup at slow corner | 7.2727 ns, 220 ps uncertainty, 5% OCV | −0.618 ns on 10 endpoints, worst in the record engine (sign-off, max RC) | R08, 98935c2 |
 | Hold at every corner | 50 ps uncertainty, 350 ps between the clocks | −0.261 ns fast (192 endpoints), −0.280 ns typical (26), −0.356 ns slow (8), mostly scan paths | R08, 98935c2 |
 | Recovery of the core reset | met | −0.011 ns on 8 of 9,318 clear pins | R08, 98935c2 |
 | Slew and capacitance | Liberty limits | 41 pins over slew, 8 over capacitance | R08, 98935c2 |
