@@ -58,6 +58,130 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Pins over a limit at one corner, on the extracted wires: a design-wide
+# limit is set for the report alone and lifted again, so that the Liberty
+# limits rule repair.
+proc pins_over {check limit at} {
+    set_max_$check $limit [current_design]
+    utl::redirectStringBegin
+    report_check_types -max_[expr {$check eq "transition" ? "slew" : "capacitance"}] -violators -scenes $at
+    set text [utl::redirectStringEnd]
+    set_max_$check 1000 [current_design]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# an instance pin by its full name, or NULL
+proc db_pin {name} {
+    set slash [string last / $name]
+    if {$slash < 0} {
+        return NULL
+    }
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        # the netlist's escaped bus indices
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+# Leaf clock nets whose register pins pass 130 ps at the typical corner,
+# against sign-off's 150 ps, are split into compact groups of registers, each
+# behind a buffer at its centre. In R10 such leaves spanned up to 840 um
+# between the tree's last buffers in the record channel and their registers.
+set clock_slew_limit 0.13
+set leaf_span 100.0
+proc span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$::block getDbUnitsPerMicron])}]
+}
+proc split_by_span {sinks limit} {
+    if {[llength $sinks] <= 1 || [span $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set result {}
+    foreach half [split_sinks $sinks 2] {
+        lappend result {*}[split_by_span $half $limit]
+    }
+    return $result
+}
+set slow_leaves {}
+foreach name [pins_over transition $clock_slew_limit typical] {
+    if {![string match */CLK $name]} continue
+    set iterm [db_pin $name]
+    if {$iterm eq "NULL"} {
+        error "eco: clock pin $name not found"
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set slow_leaves [$net getName] 1
+    }
+}
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_buffers 0
+foreach name [dict keys $slow_leaves] {
+    set net [$block findNet $name]
+    set sinks [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    foreach group [split_by_span $sinks $leaf_span] {
+        set buffer [odb::dbInst_create $block $leaf_master eco_clock_$leaf_buffers]
+        $buffer setLocation {*}[centre $group]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block eco_clock_${leaf_buffers}_out]
+        $output setSigType CLOCK
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        incr leaf_buffers
+    }
+    puts "eco: leaf clock net $name split for slew"
+}
+puts "eco: [dict size $slow_leaves] leaf clock nets split by $leaf_buffers buffers"
+
+# A macro output whose net passes 85% of its capacitance limit at the slow
+# corner gets a buffer just outside the halo, which carries the long wire.
+set macro_cap_limit [expr {0.064 * 0.85}]
+set macro_buffers 0
+foreach name [pins_over capacitance $macro_cap_limit slow] {
+    set iterm [db_pin $name]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    set loads [lmap load [$net getITerms] {
+        if {$load eq $iterm} continue
+        get_pins [[$load getInst] getName]/[[$load getMTerm] getName]
+    }]
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] - x y
+    set dbu [$block getDbUnitsPerMicron]
+    set gap [expr {$halo + 2.0}]
+    set buffer_y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] / double($dbu) - $gap : [$box yMax] / double($dbu) + $gap}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] $buffer_y] -buffer_name eco_macro_$macro_buffers -net_name eco_macro_${macro_buffers}_out
+    incr macro_buffers
+    puts "eco: macro output $name buffered at the halo"
+}
+puts "eco: $macro_buffers macro outputs buffered"
+
 # slew, capacitance and setup on the extracted wires
 set_dont_use $flow_dont_use
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
