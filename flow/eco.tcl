@@ -21,19 +21,23 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
 
 # One extraction, scaled as sign-off scales it for each corner in turn.
 # adjust_rc multiplies what the last call left.
+proc extract_corners {} {
+    global out rc_scale extraction_rules
+    extract_parasitics -ext_model_file $extraction_rules
+    set applied {1.0 1.0}
+    foreach at $::env(CORNERS) {
+        lassign [dict get $rc_scale $at] resistance capacitance
+        adjust_rc -res_factor [expr {$resistance / [lindex $applied 0]}] \
+            -cc_factor [expr {$capacitance / [lindex $applied 1]}] -gndc_factor [expr {$capacitance / [lindex $applied 1]}]
+        set applied [list $resistance $capacitance]
+        write_spef $out/eco_$at.spef
+    }
+    foreach at $::env(CORNERS) {
+        read_spef -corner $at $out/eco_$at.spef
+    }
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-set applied {1.0 1.0}
-foreach at $::env(CORNERS) {
-    lassign [dict get $rc_scale $at] resistance capacitance
-    adjust_rc -res_factor [expr {$resistance / [lindex $applied 0]}] \
-        -cc_factor [expr {$capacitance / [lindex $applied 1]}] -gndc_factor [expr {$capacitance / [lindex $applied 1]}]
-    set applied [list $resistance $capacitance]
-    write_spef $out/eco_$at.spef
-}
-foreach at $::env(CORNERS) {
-    read_spef -corner $at $out/eco_$at.spef
-}
+extract_corners
 
 # pins, places and orientations of every net, to find the nets that an edit
 # touches
@@ -51,12 +55,53 @@ proc net_pins {} {
     return $result
 }
 
-set before [net_pins]
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+# An edit starts from the routed state and ends routed again. Only new and
+# resized cells move, and nets whose pins changed or moved are routed
+# again. Their old wires stay, and the router takes them up where they now
+# meet another net.
+proc begin_edit {} {
+    global before masters block
+    set before [net_pins]
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
 }
-global_route -start_incremental
+
+proc finish_edit {} {
+    global before masters block route_arguments reports
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set changed 0
+    dict for {name pins} [net_pins] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            incr changed
+        }
+    }
+    puts "eco: $changed nets changed"
+    global_route -end_incremental
+    detailed_route {*}$route_arguments -output_drc $reports/eco_drc.rpt
+
+    set rounds 0
+    while {[check_antennas -report_file $reports/eco_antennas.rpt] && $rounds < 2} {
+        repair_antennas sg13g2_antennanp -iterations 5
+        detailed_route {*}$route_arguments -output_drc $reports/eco_drc.rpt
+        incr rounds
+    }
+}
+
+begin_edit
 
 # Pins over a limit at one corner, on the extracted wires: a design-wide
 # limit is set for the report alone and lifted again, so that the Liberty
@@ -182,6 +227,16 @@ foreach name [pins_over capacitance $macro_cap_limit slow] {
 }
 puts "eco: $macro_buffers macro outputs buffered"
 
+# The new clock and macro nets are routed and extracted before timing
+# repair, which would otherwise read them without wires. In R11's first
+# pass, repair on unrouted leaves left setup at -0.043 ns and hold at
+# -0.026 ns on the split registers.
+if {$leaf_buffers || $macro_buffers} {
+    finish_edit
+    extract_corners
+    begin_edit
+}
+
 # slew, capacitance and setup on the extracted wires
 set_dont_use $flow_dont_use
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
@@ -223,39 +278,7 @@ foreach name $skipped {
     puts "eco: left $name"
 }
 
-# only new and resized cells move
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Nets whose pins changed or moved are routed again. Their old wires stay,
-# and the router takes them up where they now meet another net.
-set after [net_pins]
-set changed 0
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        incr changed
-    }
-}
-puts "eco: $changed nets changed"
-global_route -end_incremental
-detailed_route {*}$route_arguments -output_drc $reports/eco_drc.rpt
-
-set rounds 0
-while {[check_antennas -report_file $reports/eco_antennas.rpt] && $rounds < 2} {
-    repair_antennas sg13g2_antennanp -iterations 5
-    detailed_route {*}$route_arguments -output_drc $reports/eco_drc.rpt
-    incr rounds
-}
+finish_edit
 check_antennas -report_file $reports/eco_antennas.rpt
 global_connect
 check_supplies
