@@ -102,15 +102,15 @@ Clocks
    * - Pin
      - Frequency
      - Source
-     - Insertion delay inside the block (slow corner, R10)
+     - Insertion delay inside the block (slow corner, R11)
    * - ``clk``
      - 137.5 MHz
      - The chip's core clock
-     - Registers 2.366 to 2.949 ns, SRAM macro pins 1.971 to 2.227 ns
+     - Registers 2.417 to 3.053 ns, SRAM macro pins 1.959 to 2.220 ns
    * - ``axil_clk``
      - 68.75 MHz
      - ``clk`` divided by two outside the block
-     - Registers 2.775 to 2.830 ns
+     - Registers 2.783 to 2.846 ns
 
 ``axil_clk`` must be divided synchronously from ``clk`` outside the block, with its rising edges aligned to every second rising edge of ``clk`` at the block's pins. The two clocks are timed together inside the block and data crosses between them without synchronizers, so the chip must hold this alignment. The block's ``axil_clk`` tree is built to the insertion delay of its ``clk`` tree, so the skew at the pins is also the skew seen between the crossing registers. In scan shift both clocks run at 25 MHz.
 
@@ -184,7 +184,7 @@ The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps, 4
 
 The chip must cross the straps with its own TopMetal2 grid and connect at every crossing of the same net. The IR-drop figure assumes horizontal TopMetal2 straps, one pair every 150 um from the die's lower edge, with ``VDD`` centred at y = 37.5 um and ``VSS`` at y = 112.5 um within each pitch. That gives 259 feed points, 133 for ``VDD`` and 126 for ``VSS``, which ``scripts/power_sources.tcl`` writes from the power grid into ``signoff/whithorn_pkf.power.toml``. A chip grid with another pitch or offset needs new feed points and a new IR-drop run.
 
-The specified static drop is 3% per rail from the chip's supply to the block's cells, and the drops of the two grids add. The block's grid is designed for about 1.5% from the crossings, which leaves about 1.5% for the concentrator's own grid up to the crossings. With the feed points above, the block's drop was 0.30% (3.64 mV) on ``VDD`` and 0.20% (2.44 mV) on ``VSS`` at 137 mW, the power of the gate-level workload at the typical corner (R10).
+The specified static drop is 3% per rail from the chip's supply to the block's cells, and the drops of the two grids add. The block's grid is designed for about 1.5% from the crossings, which leaves about 1.5% for the concentrator's own grid up to the crossings. With the feed points above, the block's drop was 0.19% (2.27 mV) on ``VDD`` and 0.25% (3.04 mV) on ``VSS`` at 137 mW, the power of the gate-level workload at the typical corner (R11).
 
 Test
 ----
@@ -194,7 +194,7 @@ Test
 Liberty readback
 ----------------
 
-Each Liberty view was read back with the LEF (``make views-readback``) and compared with the block's own timing at the same corner, on the final netlist and sign-off's parasitics of R10, over a few arcs of every interface. Inputs are compared on their setup and hold arcs and outputs on their clock-to-output arcs, with ideal edges at the pins, no uncertainty, no derate and 10 fF loads, which is how the model writer times the block. Figures are in nanoseconds. The input arcs agree exactly. The views give every clock-to-output 22 to 25 ps later than the block at the slow corner and 9 to 10 ps later at the fast one, and their early and late figures are one arc, so a hold check at the chip against an output of the block is optimistic by up to that much. The LEF and the Liberty views name the same 257 signal pins.
+Each Liberty view was read back with the LEF (``make views-readback``) and compared with the block's own timing at the same corner, on the final netlist and sign-off's parasitics of R11, over a few arcs of every interface. Inputs are compared on their setup and hold arcs and outputs on their clock-to-output arcs, with ideal edges at the pins, no uncertainty, no derate and 10 fF loads, which is how the model writer times the block. Figures are in nanoseconds. The input arcs agree exactly. The views give every clock-to-output 22 to 25 ps later than the block at the slow corner and 9 to 10 ps later at the fast one, and their early and late figures are one arc, so a hold check at the chip against an output of the block is optimistic by up to that much. The LEF and the Liberty views name the same 257 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -208,63 +208,63 @@ Each Liberty view was read back with the LEF (``make views-readback``) and compa
      - Block, fast
    * - ``s_axis_tvalid`` to ``clk``
      - setup
-     - -0.703
-     - -0.703
-     - -0.413
-     - -0.413
+     - -0.503
+     - -0.503
+     - -0.334
+     - -0.334
    * - ``s_axis_tvalid`` to ``clk``
      - hold
-     - 1.230
-     - 1.230
-     - 0.607
-     - 0.607
+     - 1.088
+     - 1.088
+     - 0.553
+     - 0.553
    * - ``clk`` to ``m_axis_tvalid``
      - clock to output
-     - 2.595
-     - 2.573
-     - 1.226
-     - 1.217
+     - 2.581
+     - 2.559
+     - 1.215
+     - 1.206
    * - ``m_peak_tready`` to ``clk``
      - setup
-     - 0.561
-     - 0.561
-     - 0.017
-     - 0.017
+     - 0.442
+     - 0.442
+     - -0.036
+     - -0.036
    * - ``m_peak_tready`` to ``clk``
      - hold
-     - 1.220
-     - 1.220
-     - 0.621
-     - 0.621
+     - 1.205
+     - 1.205
+     - 0.631
+     - 0.631
    * - ``clk`` to ``m_peak_tvalid``
      - clock to output
-     - 2.734
-     - 2.709
-     - 1.250
-     - 1.240
+     - 2.895
+     - 2.870
+     - 1.320
+     - 1.310
    * - ``s_axil_awvalid`` to ``axil_clk``
      - setup
-     - 0.300
-     - 0.300
-     - 0.008
-     - 0.008
+     - 0.217
+     - 0.217
+     - -0.015
+     - -0.015
    * - ``s_axil_awvalid`` to ``axil_clk``
      - hold
-     - 1.496
-     - 1.496
-     - 0.655
-     - 0.655
+     - 1.470
+     - 1.470
+     - 0.645
+     - 0.645
    * - ``axil_clk`` to ``s_axil_rdata[0]``
      - clock to output
-     - 3.114
-     - 3.090
-     - 1.309
-     - 1.299
+     - 3.120
+     - 3.096
+     - 1.310
+     - 1.300
 
 Enable and merge broadcast
 --------------------------
 
-The enable ``en`` and the merge-table broadcast close as plain single-cycle paths with no timing exception. The table gives their path ends and worst slacks in nanoseconds on the final database of R10, with sign-off's parasitics of each corner. The ``en`` register drives 183 pins through a tree of 69 buffers: 104 clock-gate enables, 77 other logic pins and one scan input. Through the 134 clock gates that it enables it clocks 7,415 flops, and with the flops that take it at a data pin and the 12 enable pins of the row-store macros it reaches 7,481 flops and 12 macro pins in one cycle. The broadcast writes all 64 table entries, 384 root bits, and its worst path at the slow corner runs through 22 cells from ``u_labeler.pixel_west_reg``.
+The enable ``en`` and the merge-table broadcast close as plain single-cycle paths with no timing exception. The table gives their path ends and worst slacks in nanoseconds on the final database of R11, with sign-off's parasitics of each corner. The ``en`` register drives 182 pins through a tree of 68 buffers: 104 clock-gate enables, 77 other logic pins and one scan input. Through the 134 clock gates that it enables it clocks 7,415 flops, and with the flops that take it at a data pin and the 12 enable pins of the row-store macros it reaches 7,481 flops and 12 macro pins in one cycle. The broadcast writes all 64 table entries, 384 root bits, and its worst path at the slow corner runs through 22 cells from ``u_labeler.pixel_west_reg``.
 
 .. list-table::
    :header-rows: 1
@@ -278,16 +278,16 @@ The enable ``en`` and the merge-table broadcast close as plain single-cycle path
      - Hold, fast
    * - ``en``
      - 404
-     - +1.428
-     - +1.029
-     - +4.811
-     - +0.307
+     - +1.416
+     - +1.045
+     - +4.826
+     - +0.325
    * - Merge broadcast
      - 384
-     - +0.536
-     - +0.663
-     - +4.526
-     - +0.236
+     - +0.579
+     - +0.673
+     - +4.517
+     - +0.242
 
 Not checked
 -----------
@@ -297,5 +297,4 @@ Not checked
 - Static IR drop was computed at the typical corner, at the workload's power and with the feed points above. Dynamic drop and the current density in the straps were not checked.
 - DRC ran on the KLayout decks with the SRAM macros as black boxes, and density was not checked (R08).
 - Scan capture, with ``test_mode`` high and ``scan_en`` low, is not a timed mode. Only functional operation and scan shift are timed.
-- At R10, sign-off still listed one SRAM output pin over its capacitance limit and 15 clock pins over 150 ps of slew at the typical corner, which ``signoff/pending`` names with their figures.
 - No chip-level run has read the views yet.

@@ -275,7 +275,7 @@ Sizes
 
 Utilization is the standard-cell area of the synthesized netlist without ABC's buffers, plus the macro area, over the core area. The frozen netlist (``LABELS`` = 64) was first mapped with the kit's Liberty into 63,014 logic cells, 9,639 of them flops, in 0.992 mm\ :sup:`2`. The macros add 6 x 419.95 x 136.97 um plus 2 x 702.83 x 136.97 um, which is 0.538 mm\ :sup:`2`. At 53% the core is 2.887 mm\ :sup:`2`. At 1.4:1, rounded to whole sites (0.48 um) and rows (3.78 um), it is 2,010.24 x 1,436.40 um. Margins of 10.08 um on the west and east and 11.34 um on the south and north give the die of 2,030.40 x 1,459.08 um, 2.963 mm\ :sup:`2` at 1.39:1, which is frozen with the RTL. The platform's Liberty, which the flow now maps with, gives 63,022 logic cells in 0.993 mm\ :sup:`2`, and the frozen core holds them at 53.00% (R10).
 
-Synthesis maps every flop to ``sg13g2_dfrbpq_1`` (49.0 um\ :sup:`2`), and scan replacement turns each into ``sg13g2_sdfrbpq_1`` (63.5 um\ :sup:`2`), which adds 0.140 mm\ :sup:`2` once the outline is fixed. The clock tree with its gate copies, the reset tree, the buffers and hold cells of repair and the antenna diodes add about 0.29 mm\ :sup:`2` more. The routed design holds 1.424 mm\ :sup:`2` of standard cells, which with the macros fill 67.92% of the core (R10).
+Synthesis maps every flop to ``sg13g2_dfrbpq_1`` (49.0 um\ :sup:`2`), and scan replacement turns each into ``sg13g2_sdfrbpq_1`` (63.5 um\ :sup:`2`), which adds 0.140 mm\ :sup:`2` once the outline is fixed. The clock tree with its gate copies, the reset tree, the buffers and hold cells of repair and the antenna diodes add about 0.29 mm\ :sup:`2` more. The routed design holds 1.426 mm\ :sup:`2` of standard cells, which with the macros fill 67.99% of the core (R11).
 
 The requirements estimate about 33,000 cells, and the first plan counted about 9,000 flops and 24,000 other cells, 0.8 mm\ :sup:`2` in a core near 1,880 x 1,340 um. The frozen netlist is 1.9 times that estimate, within the 66,000 cells that the locked limits plan. In the first synthesis the two statistics passes took about 12,000 to 13,000 cells each, and the labeling units about 21,000 at 128 labels (labeler with merge table 14,420, record engine 4,905, peak queue 1,928). Setting ``LABELS`` to 64 removed 7,853 cells (R01). The remaining excess lies in the statistics passes, whose five 12-bit squarers and products *S*\ :sup:`2`, *n*·*Q*, *E*\ :sup:`2` and *T*\ :sup:`2`·*V*, each over two stages, the estimate left out (R01).
 
@@ -342,7 +342,7 @@ Corners are the kit's ``slow_1p08V_125C`` (setup), ``typ_1p20V_25C`` and ``fast_
 Clock tree
 ^^^^^^^^^^
 
-Every clock gate is split into copies that each drive one compact group of at most 64 of its registers, so the tree below a gate stays local and the long distances are covered once, by the tree above the gates. A bank behind one gate can span the die (the labeler's previous-row store, 1,778 flops over 1,866 um), and its gate would otherwise need a second die-wide tree in series with the first. Tree buffers stand up to 300 um apart. Subtrees whose registers arrive more than 0.2 ns before the latest are delayed at their input, which leaves about 0.1 ns for the difference between estimated and extracted wires within the 0.3 ns aimed at across all registers. The macro taps hang from the tree through a buffer at the driver of the net they take, so that their long wires do not load the registers of that net.
+Every clock gate is split into copies that each drive one compact group of at most 64 of its registers, so the tree below a gate stays local and the long distances are covered once, by the tree above the gates. A bank behind one gate can span the die (the labeler's previous-row store, 1,778 flops over 1,866 um), and its gate would otherwise need a second die-wide tree in series with the first. Tree buffers stand up to 300 um apart. Subtrees whose registers arrive more than 0.2 ns before the latest are delayed at their input, which leaves about 0.1 ns for the difference between estimated and extracted wires within the 0.3 ns aimed at across all registers. The macro taps hang from the tree through a buffer at the driver of the net they take, so that their long wires do not load the registers of that net. A few small gated banks in the record channel get leaf nets that run several hundred micrometres from the tree's last buffers, which stand in the channel, to their registers; the ECO stage reads the clock slew at the typical corner on the extracted wires and splits every leaf net with a register pin over 130 ps into compact groups of registers, each behind a buffer at its centre.
 
 Closure margins
 ^^^^^^^^^^^^^^^
@@ -371,6 +371,15 @@ The flow times every stage as sign-off does: the platform's Liberty, the kit's e
    * - Longest unbuffered net
      - 400 um
      - The same net, 378 um long, ended at 0.26 pF behind an ``o21ai_1``
+   * - Farthest load of an SRAM output
+     - 150 um, then a buffer outside the halo
+     - SRAM outputs drove loads up to 317 um away; extracted, 11 of them passed their 64 fF limit at the slow corner (R10, before the ECO stage)
+   * - SRAM output capacitance in the ECO stage
+     - 15% under the limit, else a buffer outside the halo
+     - One output at 66.62 fF after the ECO stage had buffered the others (R10)
+   * - Clock slew at the typical corner in the ECO stage
+     - 130 ps, against sign-off's 150 ps
+     - 15 register clock pins up to 179.68 ps on wide leaf nets (R10)
 
 Verification
 ------------
@@ -412,7 +421,7 @@ In ``gaps`` a gap follows each pixel with probability 1/14, and its length is dr
 
 Assertions in the RTL check that no row-store macro port gets two requests in one cycle, that the flush queue never overflows, that every closed root has a record to read and that emission waits for the flushes of its row end. They are active in every RTL run and absent from netlists.
 
-The same runs are made on the synthesized and the final netlist by sign-off, from three random start states and from all ones, with scan held off. Sign-off also draws mutants of the RTL and measures line and branch coverage over all runs. A mutant in bit 27 of ``PEAK_COUNT`` cannot be killed, because reaching that bit through the ports takes 2\ :sup:`27` peaks, and a run may not reach inside the design to preset the counter.
+The same runs are made on the synthesized and the final netlist by sign-off, from three random start states and from all ones, with scan held off. Sign-off also draws mutants of the RTL and measures line and branch coverage over all runs. A mutant in bit 27 of ``PEAK_COUNT`` cannot be killed, because reaching that bit through the ports takes 2\ :sup:`27` peaks, and a run may not reach inside the design to preset the counter. Two more mutants survive, and neither has been proven equivalent. One forces bit 4 of the first root high in the merge table's comparison, which changes only which of two merging labels survives. The peak's sums do not depend on that choice, and the order in which peaks leave is free within the bound of the interface description. The other removes the reset of ``centre_words`` in the first statistics pass, a two-word shift register of pixel words that two pipeline steps refill after a reset. That no stale word reaches a port before it is refilled has been reasoned from the RTL, not proven.
 
 RTL freeze
 ----------

@@ -20,3 +20,8 @@ R10,4511235,detailed route,0.010,0.000,0.000,0,0,,"flow's extraction scaled as s
 R10,4511235,ECO,0.009,0.000,0.032,0,0,1423560,"in the routing session: 11 buffers on 14 nets, 15 hold cells, 52 nets routed again; router 0 violations, antennas 0"
 R10a,4511235,sign-off before ECO,,,-0.075,0,,,"signoff run on detail_route.odb: setup, recovery, slew pass; 11 capacitance pins on SRAM outputs; hold -0.075 ns slow on 2 SRAM inputs; LVS, IR, power, gatesim, routing pass"
 R10,1b2311d,sign-off,0.009,,0.032,0,,1423560,"signoff run: slack 39 of 39; one SRAM output pin 66.62 fF over 64; 15 clock pins over 150 ps (typical); views compared with older committed ones"
+R11,0de8ac2,global route,-0.208,-2.920,-0.023,0,,1425084,"122 SRAM outputs buffered at the halo; capacitance violations at the first repair 5 (R10: 65), none at the second"
+R11,0de8ac2,detailed route,-0.068,-0.101,0.002,0,0,1425133,"8 iterations to 0 violations, one antenna round (9 diodes)"
+R11v,0de8ac2,sign-off after first ECO form,-0.043,,-0.026,0,0,,"signoff run --only on the first ECO form: capacitance and clock slew met; setup and hold missed on split-leaf registers repaired before their wires existed"
+R11,d34d850,ECO,0.108,0.000,0.022,0,0,1425697,"6 leaf clock nets split by 15 buffers, routed and extracted; then 2 buffers, 6 resized, 18 hold buffers; router 0, antennas 0"
+R11,a52d948,sign-off,0.108,,0.022,0,0,1425697,"signoff run --record: SIGNOFF PASS, 30 passed, nothing pending; DRC 0 over 862 rules; IR VDD 0.19%, VSS 0.25% at 137 mW; own checks pass"

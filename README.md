@@ -4,50 +4,47 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run R10 (commit 4511235, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band.
+The picture is the routed layout of run R11 (commit d34d850, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band.
 
-**Status.** The block has been rebuilt from a clean checkout, the ECO stage included, and `signoff run` has read it in both modes at every corner (run R10). Setup, hold, recovery and removal pass at every corner with sign-off's extraction, as do the port budgets, slew, fanout, equivalence, the gate-level bench, power, routing and antennas. The block is not signed off. Two classes still miss in R10: one SRAM output pin is 2.6 fF over its capacitance limit, and 15 clock pins exceed 150 ps of slew at the typical corner (`signoff/pending`). The committed LEF and Liberty views were renewed from R10 after its run had compared the older ones. The KLayout DRC, the die-area goal and the record of figures were not judged in R10, whose run was still in DRC when these figures were taken, so R10 has no verdict line. The RTL is frozen at 98935c2 (see the specification).
+**Status.** The block is signed off. `signoff run` gives SIGNOFF PASS for run R11, the rebuild from a clean checkout with `make signoff`, in both modes at every corner, with 30 checks passed, four not applicable and nothing pending. The own checks pass on the same database. Release 1.0 is not recorded yet (see Open). The RTL is frozen at 98935c2 (see the specification).
 
 ## Targets
 
-Figures come from run R10 unless a row names another: the clean rebuild at commit 4511235 (final stage and sign-off configuration at 1b2311d), read by `signoff run` with its own extraction at every corner. R10a is `signoff run` on the same run's database before the ECO stage. CI (`.ci/run`) passed on a clean clone at commit 3cbedef in 19.4 minutes; later commits change only the README and run records.
+Figures come from run R11: the clean rebuild of commit 0de8ac2 with the ECO stage of d34d850, the Liberty views of a52d948 and no pending items (1ad0217), read by `signoff run` with its own extraction at every corner (`runs/r11_macro_outputs_and_clock_leaves.rst`). CI (`.ci/run`) passed on a clean clone of a52d948 in 21 minutes; later commits change only documents and run records.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 7.2727 ns, 220 ps uncertainty, 5% OCV | +0.009 ns worst slack in both modes; recovery +0.689 ns | R10 |
-| Hold at every corner | 50 ps uncertainty, 350 ps between the clocks | +0.036 ns slow, +0.066 ns typical, +0.032 ns fast, both modes | R10 |
-| Slew, capacitance and fanout | Liberty limits, fanout 8 | slew and fanout met; one SRAM output pin at 66.62 fF on its 64 fF limit (slow) | R10 |
-| Clock insertion (slow) | `axil_clk` built to the `clk` insertion delay, macro clocks about 0.5 ns early | `clk` registers 2.366 to 2.949 ns, `axil_clk` registers 2.775 to 2.830 ns, macro pins 1.971 to 2.227 ns | R10 |
-| Port registers | within 500 ps of the mean arrival | met on every interface | R10 |
-| Clock slew at the typical corner | 150 ps | 15 of 9,639 pins over, worst 179.7 ps | R10 |
-| Global route | no overflow | 0 overflow | R10 |
-| Router DRC and antennas | clean | 0 violations, 0 antenna nets, after the ECO stage | R10 |
-| KLayout DRC, LVS | clean | LVS passes; the KLayout DRC decks had not finished on R10 when these figures were taken, and last read 0 violations on R08's layout | R10 (LVS), R08 (DRC) |
-| Static IR drop | within 3% per rail, fed at the TopMetal1 pins under the chip's TopMetal2 | VDD 0.30% (3.64 mV), VSS 0.20% (2.44 mV) at 137 mW from the gate-level workload, typical corner | R10 |
-| Frame rate | at least 2,000 Hz | 2,098.1 Hz (bench `workload`, continuous TVALID) | R10 |
-| Latency | constant, at most 1,056 accepted pixels | 1,054, constant in every run, also with 1 to 64-cycle gaps | R10 |
-| Outline | about 1.4:1, long axis east-west | 2,030.40 x 1,459.08 um, 1.392:1, the frozen die-area goal | R10 |
-| Starting utilization | 53% | 53.00% (67.92% placed, with the trees and repair cells) | R10 |
-| Scan | full scan, no chain over 600 flops | 24 chains, longest 417, each shifted through on the final netlist | R10 |
-| Size | about 33,000 cells (limit plans 66,000) | 63,022 logic cells with 64 labels | R10 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | R10 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | R10 |
-| `en` | plain single-cycle path, slack and loads at both corners | 7,481 flops (7,415 through 134 clock gates) and 12 macro enables through 69 buffers; setup +1.428 ns (slow), hold +0.307 ns (fast); no exception | R10 |
-| Merge broadcast | plain single-cycle path, slack and loads at both corners | 64 entries, 384 path ends; setup +0.536 ns (slow), hold +0.236 ns (fast); no exception | R10 |
+| Core clock, setup at the slow corner | 7.2727 ns, 220 ps uncertainty, 5% OCV | +0.108 ns worst slack in `func` | R11 |
+| Hold at every corner | 50 ps uncertainty, 350 ps between the clocks | +0.024 ns slow, +0.045 ns typical, +0.022 ns fast, both modes | R11 |
+| Slew, capacitance and fanout | Liberty limits, fanout 8 | met at every corner | R11 |
+| Clock insertion (slow) | `axil_clk` built to the `clk` insertion delay, macro clocks about 0.5 ns early | `clk` registers 2.417 to 3.053 ns, `axil_clk` registers 2.783 to 2.846 ns, macro pins 1.959 to 2.220 ns | R11 |
+| Port registers | within 500 ps of the mean arrival | met on every interface | R11 |
+| Clock slew at the typical corner | 150 ps | met on every clock pin | R11 |
+| Global route | no overflow | 0 overflow | R11 |
+| Router DRC and antennas | clean | 0 violations, 0 antenna nets, after the ECO stage | R11 |
+| KLayout DRC, LVS | clean | 0 violations over 862 KLayout rules, with the SRAM macros as black boxes and density not checked; LVS 11 of 11 | R11 |
+| Static IR drop | within 3% per rail, fed at the TopMetal1 pins under the chip's TopMetal2 | VDD 0.19% (2.27 mV), VSS 0.25% (3.04 mV) at 137 mW from the gate-level workload, typical corner | R11 |
+| Frame rate | at least 2,000 Hz | 2,098.1 Hz (bench `workload`, continuous TVALID) | R11 |
+| Latency | constant, at most 1,056 accepted pixels | 1,054, constant in every run, also with 1 to 64-cycle gaps | R11 |
+| Outline | about 1.4:1, long axis east-west | 2,030.40 x 1,459.08 um, 1.392:1, the frozen die-area goal | R11 |
+| Starting utilization | 53% | 53.00% (67.99% placed, with the trees and repair cells) | R11 |
+| Scan | full scan, no chain over 600 flops | 24 chains, longest 417, each shifted through on the final netlist | R11 |
+| Size | about 33,000 cells (limit plans 66,000) | 63,022 logic cells with 64 labels | R11 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | R11 |
+| Coverage | 90% of lines and branches | 100% of lines (902), 99.7% of branches (310 of 311) | R11 |
+| `en` | plain single-cycle path, slack and loads at both corners | 7,481 flops (7,415 through 134 clock gates) and 12 macro enables through 68 buffers; setup +1.416 ns (slow), hold +0.325 ns (fast); no exception | R11 |
+| Merge broadcast | plain single-cycle path, slack and loads at both corners | 64 entries, 384 path ends; setup +0.579 ns (slow), hold +0.242 ns (fast); no exception | R11 |
 
 ## Closed and open
 
-Closed in R10: setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew and fanout, the gate-level bench on both netlists, equivalence, the RTL match, structure, crossings, power, static IR drop, LVS, routing, antennas, the grid and the macros. The own checks passed on the final netlist and routed database: the four-state reset simulation, the scan shift through all 24 chains and the targets report at both corners.
+Closed in R11, with SIGNOFF PASS: setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew, capacitance and fanout, clock slew, equivalence, the RTL match, structure, crossings, the gate-level bench on both netlists, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the committed views against the rebuilt ones, and the goals (frame rate, latency, die area). The own checks passed on the final netlist and routed database: the four-state reset simulation, the scan shift through all 24 chains and the targets report at both corners. `runs/signoff.csv` holds the run's figures.
 
 Open:
 
-- One SRAM output pin (`u_record_engine.u_ram_hi.u_macro/A_DOUT[25]`) drives 66.62 fF against its 64 fF limit at the slow corner, after the ECO stage had buffered 13 such nets (`signoff/pending`).
-- 15 clock pins exceed 150 ps of slew at the typical corner, worst 179.7 ps at `u_record_engine.previous_second[37]_reg/CLK` (`signoff/pending`).
-- The `clk` registers arrive over 0.58 ns at the slow corner with sign-off's extraction (2.366 to 2.949 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires (R09, R10).
-- The committed LEF and Liberty views were renewed from the R10 database after its sign-off run, which had compared the older ones. `signoff run --only rebuilt` on the R10 database passes; the whole run has not been repeated with them.
-- KLayout DRC, the die-area goal and `runs/signoff.csv` were not judged on R10, because its sign-off run had not finished DRC (84 minutes on R08) when this was committed. R08's layout read 0 DRC violations.
+- The `clk` registers arrive over 0.636 ns at the slow corner with sign-off's extraction (2.417 to 3.053 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires. The split leaves added about 0.1 ns at the late end, and on R10's database 98% of the registers lay within 0.38 ns (R11 record).
 - Mutant 30 (bit 27 of `PEAK_COUNT`) survives, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter (specification, Verification).
-- Release 1.0 is not recorded: a `--release` run needs the whole sign-off with nothing pending.
+- Mutants 0 (bit 4 of the first root in the merge table's comparison) and 22 (no reset on the first pass's `centre_words`) survive. Both are thought to be invisible at the ports, but neither is proven equivalent (specification, Verification).
+- Release 1.0 is not recorded: `signoff run --release` is a run of its own that compares its figures with R11's record, and it has not finished on R11's database.
 
 ## Building, checking and taking the views
 
@@ -56,7 +53,7 @@ Open:
 | `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff run --only`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | The testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make detail_place` | The flow through detailed placement, with timing at both corners |
-| `make signoff` | The whole flow to GDS from a clean checkout, the ECO stage included, sign-off's extraction, the views, `signoff run`, then the own checks on the final netlist and routed database. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | The whole flow to GDS from a clean checkout, the ECO stage included, sign-off's extraction, the views, `signoff run`, then the own checks on the final netlist and routed database. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A release is a run of its own, `signoff run signoff/whithorn_pkf.toml --release`, which compares its figures with that record |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and boundary SDC in `build/whithorn_pkf/views/`, from the final database and sign-off's extraction |
 | `make views-update` | Copies the rebuilt LEF and Liberty files over the committed ones in `views/` |
 | `make views-readback` | Reads the LEF and both Liberty files back and compares arcs of every interface with the block's own timing |
