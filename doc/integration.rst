@@ -295,6 +295,6 @@ Not checked
 - The skew between the ``clk`` and ``axil_clk`` pins is in no Liberty arc, and only the chip's own check covers it.
 - The Liberty views are compared with the block's timing only on the arcs listed above. No view is made at the typical corner.
 - Static IR drop was computed at the typical corner, at the workload's power and with the feed points above. Dynamic drop and the current density in the straps were not checked.
-- DRC ran on the KLayout decks with the SRAM macros as black boxes, and density was not checked (R08).
+- DRC ran on the KLayout decks with the SRAM macros as black boxes, and density was not checked (R11).
 - Scan capture, with ``test_mode`` high and ``scan_en`` low, is not a timed mode. Only functional operation and scan shift are timed.
 - No chip-level run has read the views yet.
