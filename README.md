@@ -10,7 +10,7 @@ The picture is the routed layout of run R11 (commit d34d850, RTL frozen at 98935
 
 ## Targets
 
-Figures come from run R11: the clean rebuild of commit 0de8ac2 with the ECO stage of d34d850, the Liberty views of a52d948 and no pending items (1ad0217), read by `signoff run` with its own extraction at every corner (`runs/r11_macro_outputs_and_clock_leaves.rst`). CI (`.ci/run`) passed on a clean clone of a52d948 in 21 minutes; later commits change only documents and run records.
+Figures come from run R11: the clean rebuild of commit 0de8ac2 with the ECO stage of d34d850, the Liberty views of a52d948 and no pending items (1ad0217), read by `signoff run` with its own extraction at every corner (`runs/r11_macro_outputs_and_clock_leaves.rst`). CI (`.ci/run`) passed on a clean clone of 0829235 in 18.5 minutes; later commits change only documents.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
