@@ -6,7 +6,7 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 The picture is the routed layout of run R11 (commit d34d850, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band.
 
-**Status.** The block is signed off. `signoff run` gives SIGNOFF PASS for run R11, the rebuild from a clean checkout with `make signoff`, in both modes at every corner, with 30 checks passed, four not applicable and nothing pending. The own checks pass on the same database. Release 1.0 is not recorded yet (see Open). The RTL is frozen at 98935c2 (see the specification).
+**Status.** The block is signed off. `signoff run` gives SIGNOFF PASS for run R11, the rebuild from a clean checkout with `make signoff`, in both modes at every corner, with 30 checks passed, four not applicable and nothing pending. The own checks pass on the same database. Three commits entered the clone during R11, each ahead of the stage it touches, and the whole sign-off run was started by hand as `make signoff` gives it (see the record). Release 1.0 is not recorded yet (see Open). The RTL is frozen at 98935c2 (see the specification).
 
 ## Targets
 
@@ -44,6 +44,7 @@ Open:
 - The `clk` registers arrive over 0.636 ns at the slow corner with sign-off's extraction (2.417 to 3.053 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires. The split leaves added about 0.1 ns at the late end, and on R10's database 98% of the registers lay within 0.38 ns (R11 record).
 - Mutant 30 (bit 27 of `PEAK_COUNT`) survives, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter (specification, Verification).
 - Mutants 0 (bit 4 of the first root in the merge table's comparison) and 22 (no reset on the first pass's `centre_words`) survive. Both are thought to be invisible at the ports, but neither is proven equivalent (specification, Verification).
+- No uninterrupted `make signoff` from a clean checkout of the landed commit has been run yet.
 - Release 1.0 is not recorded: `signoff run --release` is a run of its own that compares its figures with R11's record, and it has not finished on R11's database.
 
 ## Building, checking and taking the views
