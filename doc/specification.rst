@@ -421,7 +421,7 @@ In ``gaps`` a gap follows each pixel with probability 1/14, and its length is dr
 
 Assertions in the RTL check that no row-store macro port gets two requests in one cycle, that the flush queue never overflows, that every closed root has a record to read and that emission waits for the flushes of its row end. They are active in every RTL run and absent from netlists.
 
-The same runs are made on the synthesized and the final netlist by sign-off, from three random start states and from all ones, with scan held off. Sign-off also draws mutants of the RTL and measures line and branch coverage over all runs. A mutant in bit 27 of ``PEAK_COUNT`` cannot be killed, because reaching that bit through the ports takes 2\ :sup:`27` peaks, and a run may not reach inside the design to preset the counter. Two more mutants survive, and neither has been proven equivalent. One forces bit 4 of the first root high in the merge table's comparison, which changes only which of two merging labels survives. The peak's sums do not depend on that choice, and the order in which peaks leave is free within the bound of the interface description. The other removes the reset of ``centre_words`` in the first statistics pass, a two-word shift register of pixel words that two pipeline steps refill after a reset. That no stale word reaches a port before it is refilled has been reasoned from the RTL, not proven.
+The same runs are made on the synthesized and the final netlist by sign-off, from three random start states and from all ones, with scan held off. Sign-off also draws mutants of the RTL and measures line and branch coverage over all runs. A mutant in bit 27 of ``PEAK_COUNT`` survives sign-off's draw, because reaching that bit through the ports takes 2\ :sup:`27` peaks and a bench run may not reach inside the design. The directed test ``make carry-test`` (``tb/peak_count_carry_tb.sv``, Icarus) presets the counter to 0x07FF_FFFD from the testbench, sends six single-pixel peaks through the ports, and reads ``PEAK_COUNT`` over AXI4-Lite after each one, across the carry into bit 27 and through a clear. With bit 27 of the increment held at zero in a copy of the RTL (``make carry-test-fault``) it fails at the third peak. The test cannot join sign-off's mutant check as an extra bench, because that check simulates a flattened copy of the design in which the preset's hierarchical name no longer exists, and the bench then does not build. Two more mutants survive, and neither has been proven equivalent. One forces bit 4 of the first root high in the merge table's comparison, which changes only which of two merging labels survives. The peak's sums do not depend on that choice, and the order in which peaks leave is free within the bound of the interface description. The other removes the reset of ``centre_words`` in the first statistics pass, a two-word shift register of pixel words that two pipeline steps refill after a reset. That no stale word reaches a port before it is refilled has been reasoned from the RTL, not proven.
 
 RTL freeze
 ----------

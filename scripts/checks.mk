@@ -14,7 +14,8 @@ export TARGETS_SPEF_slow TARGETS_SPEF_fast
 
 OPENROAD_LOG_FILTER := awk '/^Targets at/ { shown = 1 } shown || /^TARGETS FAIL|^Error|^fault /'
 
-.PHONY: checks checks-fault reset-check reset-check-fault scan-check scan-check-fault targets-report targets-report-fault
+.PHONY: checks checks-fault reset-check reset-check-fault scan-check scan-check-fault targets-report targets-report-fault \
+    carry-test carry-test-fault
 
 checks: reset-check scan-check targets-report
 
@@ -23,6 +24,10 @@ checks-fault: reset-check-fault scan-check-fault targets-report-fault
 reset-check:
 	scripts/reset_sim.sh rtl
 	@for netlist in $(RESET_NETLISTS); do scripts/reset_sim.sh $$netlist || exit 1; done
+
+# PEAK_COUNT across its bit-27 carry, from a preset that no port can reach
+carry-test:
+	scripts/carry_test.sh
 
 scan-check:
 	scripts/scan_shift.sh $(SCAN_SOURCE) $(SCAN_REPORT)
@@ -46,6 +51,13 @@ reset-check-fault:
 	cat $(CHECKS_OUT)/reset/fault.txt; \
 	test $$status -ne 0 && grep -q '^m_peak_tvalid unknown' $(CHECKS_OUT)/reset/fault.txt \
 	    && echo "the reset check finds the planted fault"
+
+carry-test-fault:
+	@mkdir -p $(CHECKS_OUT)/carry
+	@scripts/carry_test.sh --fault > $(CHECKS_OUT)/carry/fault.txt; status=$$?; \
+	cat $(CHECKS_OUT)/carry/fault.txt; \
+	test $$status -ne 0 && grep -q '^BENCH FAIL carry: PEAK_COUNT reads 00000000 after peak 3' $(CHECKS_OUT)/carry/fault.txt \
+	    && echo "the carry test finds the planted fault"
 
 scan-check-fault:
 	@mkdir -p $(CHECKS_OUT)/scan

@@ -42,7 +42,7 @@ Closed in R11, with SIGNOFF PASS: setup, hold, recovery and removal at every cor
 Open:
 
 - The `clk` registers arrive over 0.636 ns at the slow corner with sign-off's extraction (2.417 to 3.053 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires. The split leaves added about 0.1 ns at the late end, and on R10's database 98% of the registers lay within 0.38 ns (R11 record).
-- Mutant 30 (bit 27 of `PEAK_COUNT`) survives, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter (specification, Verification).
+- Mutant 30 (bit 27 of `PEAK_COUNT`) survives sign-off's draw, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter. The directed test `make carry-test` presets the counter from the testbench and checks the carry, and it fails on a copy of the RTL with that mutant. Sign-off's mutant check simulates a flattened copy of the design, where the preset cannot build, so the test stands beside the check and not in it (specification, Verification).
 - Mutants 0 (bit 4 of the first root in the merge table's comparison) and 22 (no reset on the first pass's `centre_words`) survive. Both are thought to be invisible at the ports, but neither is proven equivalent (specification, Verification).
 - No uninterrupted `make signoff` from a clean checkout of the landed commit has been run yet.
 - Release 1.0 is not recorded: `signoff run --release` is a run of its own that compares its figures with R11's record, and it has not finished on R11's database.
@@ -51,7 +51,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff run --only`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff run --only`, the carry test and its fault, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | The testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make detail_place` | The flow through detailed placement, with timing at both corners |
 | `make signoff` | The whole flow to GDS from a clean checkout, the ECO stage included, sign-off's extraction, the views, `signoff run`, then the own checks on the final netlist and routed database. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A release is a run of its own, `signoff run signoff/whithorn_pkf.toml --release`, which compares its figures with that record |
@@ -59,6 +59,7 @@ Open:
 | `make views-update` | Copies the rebuilt LEF and Liberty files over the committed ones in `views/` |
 | `make views-readback` | Reads the LEF and both Liberty files back and compares arcs of every interface with the block's own timing |
 | `make checks` | The own checks: four-state reset simulation, scan shift, targets report |
+| `make carry-test` | The directed test of `PEAK_COUNT` across its bit-27 carry, on the RTL with Icarus (`make carry-test-fault` plants the bit-27 fault and expects it to fail) |
 | `make cases` | Regenerates the test cases from the model |
 
 The project needs the machine's `signoff` command, which is the sign-off: only its verdict SIGNOFF PASS signs the block off. It also needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, jq, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
