@@ -25,3 +25,5 @@ R11,0de8ac2,detailed route,-0.068,-0.101,0.002,0,0,1425133,"8 iterations to 0 vi
 R11v,0de8ac2,sign-off after first ECO form,-0.043,,-0.026,0,0,,"signoff run --only on the first ECO form: capacitance and clock slew met; setup and hold missed on split-leaf registers repaired before their wires existed"
 R11,d34d850,ECO,0.108,0.000,0.022,0,0,1425697,"6 leaf clock nets split by 15 buffers, routed and extracted; then 2 buffers, 6 resized, 18 hold buffers; router 0, antennas 0"
 R11,a52d948,sign-off,0.108,,0.022,0,0,1425697,"signoff run --record: SIGNOFF PASS, 30 passed, nothing pending; DRC 0 over 862 rules; IR VDD 0.19%, VSS 0.25% at 137 mW; own checks pass"
+R11,0549e67,release,0.108,,0.022,0,0,1425697,"signoff run --release on R11's database: SIGNOFF PASS, 31 passed, record 17 of 17; DRC 0 over 590 rules (a release leaves the kit's extra rules out)"
+R12,0549e67,release,0.108,,0.022,0,0,1425697,"THREADS=12 make signoff SIGNOFF_ARGS=--release from a clean checkout, 2 h 54 min: every database equal to R11's; SIGNOFF PASS, 31 passed, record 17 of 17; own checks pass; release 1.0"

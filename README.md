@@ -6,11 +6,11 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 The picture is the routed layout of run R11 (commit d34d850, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band.
 
-**Status.** The block is signed off. `signoff run` gives SIGNOFF PASS for run R11, the rebuild from a clean checkout with `make signoff`, in both modes at every corner, with 30 checks passed, four not applicable and nothing pending. The own checks pass on the same database. Three commits entered the clone during R11, each ahead of the stage it touches, and the whole sign-off run was started by hand as `make signoff` gives it (see the record). Release 1.0 is not recorded yet (see Open). The RTL is frozen at 98935c2 (see the specification).
+**Status.** The block is signed off, and release 1.0 is recorded (`runs/release_1.0.rst`). Release 1.0 is commit 0549e67 as built by run R12, one uninterrupted `THREADS=12 make signoff SIGNOFF_ARGS="--release -j 14"` from a clean checkout. Its `signoff run --release` gives SIGNOFF PASS in both modes at every corner, with 31 checks passed, three not applicable and nothing pending, and the own checks pass on the same database. R12 rebuilt R11's databases byte for byte (the GDS apart from its timestamps), so the figures below are R11's, which wrote the sign-off record. Later commits add the carry test and documents and change no RTL, constraint, flow script, view or sign-off configuration. The RTL is frozen at 98935c2 (see the specification).
 
 ## Targets
 
-Figures come from run R11: the clean rebuild of commit 0de8ac2 with the ECO stage of d34d850, the Liberty views of a52d948 and no pending items (1ad0217), read by `signoff run` with its own extraction at every corner (`runs/r11_macro_outputs_and_clock_leaves.rst`). CI (`.ci/run`) passed on a clean clone of 0829235 in 18.5 minutes; later commits change only documents.
+Figures come from run R11, the clean rebuild that wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r11_macro_outputs_and_clock_leaves.rst`). R12, the release run of commit 0549e67, rebuilt the same databases and compared its figures with that record within the release bars (`runs/release_1.0.rst`). CI (`.ci/run`) passed on a clean clone of 6d7d3b3 in 19 minutes, and later commits change only documents and run records.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -37,15 +37,13 @@ Figures come from run R11: the clean rebuild of commit 0de8ac2 with the ECO stag
 
 ## Closed and open
 
-Closed in R11, with SIGNOFF PASS: setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew, capacitance and fanout, clock slew, equivalence, the RTL match, structure, crossings, the gate-level bench on both netlists, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the committed views against the rebuilt ones, and the goals (frame rate, latency, die area). The own checks passed on the final netlist and routed database: the four-state reset simulation, the scan shift through all 24 chains and the targets report at both corners. `runs/signoff.csv` holds the run's figures.
+Closed in R11 and again in the release run R12, with SIGNOFF PASS: setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew, capacitance and fanout, clock slew, equivalence, the RTL match, structure, crossings, the gate-level bench on both netlists, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the committed views against the rebuilt ones, and the goals (frame rate, latency, die area). The own checks passed on the final netlist and routed database: the four-state reset simulation, the scan shift through all 24 chains and the targets report at both corners. `runs/signoff.csv` holds R11's figures, and R12's release run matched all 17 of them.
 
 Open:
 
-- The `clk` registers arrive over 0.636 ns at the slow corner with sign-off's extraction (2.417 to 3.053 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires. The split leaves added about 0.1 ns at the late end, and on R10's database 98% of the registers lay within 0.38 ns (R11 record).
+- The `clk` registers arrive over 0.636 ns at the slow corner with sign-off's extraction (2.417 to 3.053 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires. From the 1st to the 99th percentile they span 0.388 ns (2.479 to 2.867 ns). The seven latest registers sit behind the ECO stage's split-leaf buffers. The rest of the spread lies between leaves of the ungated tree at the east end. The latest of them passes four balance buffers (0.49 ns), which the tree step placed from estimated wires, and its registers arrive 0.54 ns after those of a leaf about 450 um south that passes none (R11 database, `runs/release_1.0.rst`). Balancing again on the extracted wires is the next step.
 - Mutant 30 (bit 27 of `PEAK_COUNT`) survives sign-off's draw, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter. The directed test `make carry-test` presets the counter from the testbench and checks the carry, and it fails on a copy of the RTL with that mutant. Sign-off's mutant check simulates a flattened copy of the design, where the preset cannot build, so the test stands beside the check and not in it (specification, Verification).
 - Mutants 0 (bit 4 of the first root in the merge table's comparison) and 22 (no reset on the first pass's `centre_words`) survive. Both are thought to be invisible at the ports, but neither is proven equivalent (specification, Verification).
-- No uninterrupted `make signoff` from a clean checkout of the landed commit has been run yet.
-- Release 1.0 is not recorded: `signoff run --release` is a run of its own that compares its figures with R11's record, and it has not finished on R11's database.
 
 ## Building, checking and taking the views
 
@@ -54,7 +52,7 @@ Open:
 | `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff run --only`, the carry test and its fault, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | The testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make detail_place` | The flow through detailed placement, with timing at both corners |
-| `make signoff` | The whole flow to GDS from a clean checkout, the ECO stage included, sign-off's extraction, the views, `signoff run`, then the own checks on the final netlist and routed database. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A release is a run of its own, `signoff run signoff/whithorn_pkf.toml --release`, which compares its figures with that record |
+| `make signoff` | The whole flow to GDS from a clean checkout, the ECO stage included, sign-off's extraction, the views, `signoff run`, then the own checks on the final netlist and routed database. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` makes the whole run a release run, which compares its figures with that record. `THREADS=12` repeats R11 and R12 exactly |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and boundary SDC in `build/whithorn_pkf/views/`, from the final database and sign-off's extraction |
 | `make views-update` | Copies the rebuilt LEF and Liberty files over the committed ones in `views/` |
 | `make views-readback` | Reads the LEF and both Liberty files back and compares arcs of every interface with the block's own timing |
