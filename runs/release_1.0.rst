@@ -76,4 +76,14 @@ The register arrivals were read from R11's final database with sign-off's slow e
 
    eco_clock_3 (split leaf)   x 1,688 y 378 um      3.053 ns  behind clkbuf_3_2__f_u_record_engine.carry_clk
 
-Setup and hold pass at every corner with this spread. Balancing the subtrees again on the extracted wires, in the ECO stage, is the next step, and it needs a new sign-off run.
+The tree step balances with the platform's clock wire model on estimated routes. Read with that model on the final placement, leaves 73 to 79 of the ungated tree, whose registers are the earliest in the extraction, arrive 0.42 to 0.45 ns later than the extraction gives, and the split leaves 0.10 ns earlier. Over all registers the estimate differs from the extraction by -0.13 to +0.45 ns (standard deviation 0.06 ns). A single layer's resistance and capacitance in place of the platform's clock model shifts the mean but matches no better (correlation 0.55 with Metal4, 0.64 with Metal3, 0.59 with the platform's model), so a new wire model would not correct the balance.
+
+.. code-block:: text
+
+   clock wire model          registers, 1st to 99th percentile   estimate minus extraction
+   platform (flow)           2.703 to 2.961 ns                   mean +0.185, -0.126 to +0.452 ns
+   Metal3                    2.751 to 3.029 ns                   mean +0.238, -0.079 to +0.416 ns
+   Metal4                    2.554 to 2.904 ns                   mean +0.090, -0.254 to +0.183 ns
+   extraction (sign-off)     2.479 to 2.867 ns
+
+Setup and hold pass at every corner with this spread. Balancing the subtrees again on the extracted wires, in the ECO stage, is therefore the next step, and it needs a new sign-off run. These figures were read in an OpenSTA session on the final database at the slow corner, outside the flow.
