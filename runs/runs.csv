@@ -27,3 +27,5 @@ R11,d34d850,ECO,0.108,0.000,0.022,0,0,1425697,"6 leaf clock nets split by 15 buf
 R11,a52d948,sign-off,0.108,,0.022,0,0,1425697,"signoff run --record: SIGNOFF PASS, 30 passed, nothing pending; DRC 0 over 862 rules; IR VDD 0.19%, VSS 0.25% at 137 mW; own checks pass"
 R11,0549e67,release,0.108,,0.022,0,0,1425697,"signoff run --release on R11's database: SIGNOFF PASS, 31 passed, record 17 of 17; DRC 0 over 590 rules (a release leaves the kit's extra rules out)"
 R12,0549e67,release,0.108,,0.022,0,0,1425697,"THREADS=12 make signoff SIGNOFF_ARGS=--release from a clean checkout, 2 h 54 min: every database equal to R11's; SIGNOFF PASS, 31 passed, record 17 of 17; own checks pass; release 1.0"
+R13,90bde1a,ECO,0.029,0.000,0.024,0,0,1427873,"branch clock-balance, from R12's route.odb: 225 buf_2 balance stages on 220 early leaves, routed and extracted; setup -0.529 before repair, 6 resized, 14 hold buffers; router 0, antennas 0"
+R13,90bde1a,sign-off (partial),0.108,,0.024,0,0,1427873,"signoff run --only parasitics,slack,clocks,electrical,antenna,routing: 6 passed; clk registers 1st to 99th percentile 0.297 ns (R12 0.388)"
