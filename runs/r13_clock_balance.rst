@@ -34,6 +34,9 @@ The ECO stage's own measure (all corners loaded, its own extraction) reads the r
 Results
 -------
 
+The Liberty views were renewed from R13's database (branch commit bd44418; the LEF is unchanged), and the whole sign-off run, ``signoff run signoff/whithorn_pkf.toml --record -j 14``, was started on it. At the stop it had passed 28 checks (rebuilt, bench, gatesim, mutants, coverage, equivalence, the RTL match, slack, clocks, electrical, power, IR drop, routing, antennas, LVS and the rest) with none failed, and DRC was still running. The own checks passed on the same database: the reset check on the RTL, ``synth.v`` and ``final.v``, the scan check on all 24 chains, and the targets report at both corners.
+
+
 Slow corner, sign-off's extraction, the same 9,568 ``clk`` registers.
 
 .. list-table::
@@ -75,4 +78,4 @@ Still open
 - The seven registers behind the ECO stage's split-leaf buffers still arrive at 3.03 to 3.05 ns, 0.19 ns after the 99th percentile. The split adds a stage in series with the leaf. Feeding the split buffers from the leaf driver's input instead would remove it, but the parent nets have eight loads already.
 - The first stage of each chain is a ``buf_2``, whose small gate leaves the long parent wire over the antenna ratio. Antenna repair put 30 diodes on ``clknet_4_6_0_clk_regs`` alone, and the netlist holds 31 more diodes than R12's. A larger first stage would avoid them.
 - The flow's own final report reads setup at +0.029 ns against sign-off's +0.108 ns.
-- The change is not on the main line. Views, integration figures and a whole ``make signoff`` from a clean checkout come before it is.
+- The change is not on the main line. DRC on R13's GDS, the integration figures and a whole ``make signoff`` from a clean checkout come before it is.
