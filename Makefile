@@ -44,7 +44,7 @@ floorplan-check-fault: place
 	@echo "floorplan check caught the flipped macro"
 
 # what CI runs on every landing
-test: function carry-test carry-test-fault place early floorplan-check floorplan-check-fault
+test: function carry-test carry-test-fault root-merge-test root-merge-test-fault centre-reset-test centre-reset-test-fault place early floorplan-check floorplan-check-fault
 
 ci: test
 

@@ -15,7 +15,7 @@ export TARGETS_SPEF_slow TARGETS_SPEF_fast
 OPENROAD_LOG_FILTER := awk '/^Targets at/ { shown = 1 } shown || /^TARGETS FAIL|^Error|^fault /'
 
 .PHONY: checks checks-fault reset-check reset-check-fault scan-check scan-check-fault targets-report targets-report-fault \
-    carry-test carry-test-fault
+    carry-test carry-test-fault root-merge-test root-merge-test-fault centre-reset-test centre-reset-test-fault
 
 checks: reset-check scan-check targets-report
 
@@ -28,6 +28,14 @@ reset-check:
 # PEAK_COUNT across its bit-27 carry, from a preset that no port can reach
 carry-test:
 	scripts/carry_test.sh
+
+# the surviving root of a merge, on the labeler alone
+root-merge-test:
+	scripts/root_merge_test.sh
+
+# the first pass's output in the enabled cycles after a core reset
+centre-reset-test:
+	scripts/centre_reset_test.sh
 
 scan-check:
 	scripts/scan_shift.sh $(SCAN_SOURCE) $(SCAN_REPORT)
@@ -58,6 +66,22 @@ carry-test-fault:
 	cat $(CHECKS_OUT)/carry/fault.txt; \
 	test $$status -ne 0 && grep -q '^BENCH FAIL carry: PEAK_COUNT reads 00000000 after peak 3' $(CHECKS_OUT)/carry/fault.txt \
 	    && echo "the carry test finds the planted fault"
+
+root-merge-test-fault:
+	@mkdir -p $(CHECKS_OUT)/root_merge
+	@scripts/root_merge_test.sh --fault > $(CHECKS_OUT)/root_merge/fault.txt; status=$$?; \
+	cat $(CHECKS_OUT)/root_merge/fault.txt; \
+	test $$status -ne 0 && grep -q '^BENCH FAIL merge: the run of the merging pixel at row 4, column 61 is flushed to label 16, expected root 1$$' \
+	    $(CHECKS_OUT)/root_merge/fault.txt \
+	    && echo "the root merge test finds the planted fault"
+
+centre-reset-test-fault:
+	@mkdir -p $(CHECKS_OUT)/centre_reset
+	@scripts/centre_reset_test.sh --fault > $(CHECKS_OUT)/centre_reset/fault.txt; status=$$?; \
+	cat $(CHECKS_OUT)/centre_reset/fault.txt; \
+	test $$status -ne 0 && grep -q '^BENCH FAIL centre_reset: round 1: enabled cycle 7 after the release gives centre word 8185, expected 0000$$' \
+	    $(CHECKS_OUT)/centre_reset/fault.txt \
+	    && echo "the centre reset test finds the planted fault"
 
 scan-check-fault:
 	@mkdir -p $(CHECKS_OUT)/scan

@@ -43,13 +43,13 @@ Open:
 
 - The `clk` registers arrive over 0.636 ns at the slow corner with sign-off's extraction (2.417 to 3.053 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires. From the 1st to the 99th percentile they span 0.388 ns (2.479 to 2.867 ns). The seven latest registers sit behind the ECO stage's split-leaf buffers. The rest of the spread lies between leaves of the ungated tree at the east end. The latest of them passes four balance buffers (0.49 ns), which the tree step placed from estimated wires, and its registers arrive 0.54 ns after those of a leaf about 450 um south that passes none (R11 database, `runs/release_1.0.rst`). Run R13 balances the leaves again in the ECO stage, on the extracted wires, on the branch `clock-balance`. It brings the 1st to 99th percentile to 0.297 ns with sign-off's slack unchanged in the checks run so far, and it is not on the main line yet (`runs/r13_clock_balance.rst`).
 - Mutant 30 (bit 27 of `PEAK_COUNT`) survives sign-off's draw, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter. The directed test `make carry-test` presets the counter from the testbench and checks the carry, and it fails on a copy of the RTL with that mutant. Sign-off's mutant check simulates a flattened copy of the design, where the preset cannot build, so the test stands beside the check and not in it (specification, Verification).
-- Mutants 0 (bit 4 of the first root in the merge table's comparison) and 22 (no reset on the first pass's `centre_words`) survive. Both are thought to be invisible at the ports, but neither is proven equivalent (specification, Verification).
+- Mutants 0 (bit 4 of the first root in the comparison of two merging roots) and 22 (no reset on the first pass's `centre_words`) survive sign-off's draw, and neither has shown a difference at the ports. The directed unit tests `make root-merge-test` and `make centre-reset-test` check the surviving root of a merge and the first pass's cleared output after a core reset, on the RTL with Icarus. Each fails on a copy of the RTL with its mutant (`make root-merge-test-fault`, `make centre-reset-test-fault`). Neither mutant is proven equivalent at the block's ports (specification, Verification).
 
 ## Building, checking and taking the views
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff run --only`, the carry test and its fault, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff run --only`, the carry, root-merge and centre-reset tests with their faults, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | The testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make detail_place` | The flow through detailed placement, with timing at both corners |
 | `make signoff` | The whole flow to GDS from a clean checkout, the ECO stage included, sign-off's extraction, the views, `signoff run`, then the own checks on the final netlist and routed database. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` makes the whole run a release run, which compares its figures with that record. `THREADS=12` repeats R11 and R12 exactly |
@@ -58,6 +58,7 @@ Open:
 | `make views-readback` | Reads the LEF and both Liberty files back and compares arcs of every interface with the block's own timing |
 | `make checks` | The own checks: four-state reset simulation, scan shift, targets report |
 | `make carry-test` | The directed test of `PEAK_COUNT` across its bit-27 carry, on the RTL with Icarus (`make carry-test-fault` plants the bit-27 fault and expects it to fail) |
+| `make root-merge-test`, `make centre-reset-test` | Directed unit tests of the labeler's merge rule and of the first pass's output after a core reset, on the RTL with Icarus (each `-fault` target plants a surviving mutant and expects the test to fail) |
 | `make cases` | Regenerates the test cases from the model |
 
 The project needs the machine's `signoff` command, which is the sign-off: only its verdict SIGNOFF PASS signs the block off. It also needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, jq, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
