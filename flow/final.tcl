@@ -1,7 +1,8 @@
 source flow/open.tcl
 read_db $out/eco.odb
 
-# Plain fill only, because the kit's decap cells break M1.b next to routed wires.
+# Plain fill only. Decap placed here would meet the router's Metal1 on
+# sites that were empty when it ran, so it went in before routing.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_supplies

@@ -65,7 +65,7 @@ $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.stamp
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl,$@)
 
 $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/pdn.odb
-$(FLOW_OUT)/place.stamp: STAMP_INPUTS = $(FLOW_OUT)/pdn.odb flow/place.tcl flow/pins.tcl flow/scan_chains.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
+$(FLOW_OUT)/place.stamp: STAMP_INPUTS = $(FLOW_OUT)/pdn.odb flow/place.tcl flow/pins.tcl flow/spares.tcl flow/scan_chains.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
 $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.stamp
 	$(call run,place,$(OPENROAD) flow/place.tcl,$@)
 
@@ -94,7 +94,7 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp
 	$(call run,cts,env CORNERS="slow typical fast" $(OPENROAD) flow/cts.tcl,$@)
 
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/cts.odb
-$(FLOW_OUT)/route.stamp: STAMP_INPUTS = $(FLOW_OUT)/cts.odb flow/route.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
+$(FLOW_OUT)/route.stamp: STAMP_INPUTS = $(FLOW_OUT)/cts.odb flow/route.tcl flow/decap.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
 	$(call run,route,env CORNERS="slow typical fast" $(OPENROAD) flow/route.tcl,$@)
 
@@ -122,8 +122,8 @@ $(FLOW_OUT)/gds.stamp: STAMP_INPUTS = $(FLOW_OUT)/final.def flow/gds.py
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.stamp
 	$(call run,gds,$(PYTHON_EXE) flow/gds.py $(FLOW_OUT)/final.def $@,$@)
 
-$(FLOW_OUT)/reports/layout.png: $(FLOW_OUT)/final.gds flow/picture.py
-	$(call run,picture,$(PYTHON_EXE) flow/picture.py $< $@,$@)
+$(FLOW_OUT)/reports/layout.png: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.def flow/picture.py
+	$(call run,picture,$(PYTHON_EXE) flow/picture.py $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.def $@,$@)
 
 # timing after each stage, each corner in a session of its own
 define stage_timing

@@ -15,7 +15,8 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 global_placement -density $place_density -routability_driven -timing_driven
 
-# scan chains by location
+# spare clusters, then scan chains by location, the spare flops included
+source flow/spares.tcl
 source flow/scan_chains.tcl
 
 # electrical repair

@@ -92,6 +92,10 @@ detailed_placement
 global_route -end_incremental
 check_antennas -report_file $reports/route_antennas.rpt
 
+# Decap goes in before detailed routing, so the router keeps its Metal1
+# clear of the cells' own shapes.
+source flow/decap.tcl
+
 unset_dont_touch [get_cells $macro_output_buffers]
 global_connect
 check_supplies

@@ -87,6 +87,26 @@ set flow_dont_use {sg13g2_IOPad* sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g
 # of to match.
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
+# Spare clusters: a scan flop with clear, the common gates, and two buffers
+# strong enough for a long ECO net, 18 cells on a 200 um grid.
+set spare_pitch 200.0
+set spare_cells {
+    sg13g2_sdfrbpq_1 2
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1 2
+    sg13g2_inv_1 2
+    sg13g2_and2_1 1
+    sg13g2_or2_1 1
+    sg13g2_xor2_1 1
+    sg13g2_xnor2_1 1
+    sg13g2_mux2_1 1
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_a22oi_1 1
+    sg13g2_buf_4 1
+    sg13g2_buf_8 1
+}
+
 # scan
 set scan_chains 24
 set scan_max_length 600
@@ -105,3 +125,20 @@ set clock_route_layers Metal3-Metal5
 # slew and capacitance held this far, in percent, below the limits
 set electrical_margin 15
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Decap in all is decap_total_ratio times the clock nets' capacitance, so
+# that the charge of a clock edge alone droops the rails by 10% at most,
+# and each clock driver gets decap_clock_ratio times its own load within
+# reach. Half of every bin's free sites stay free for repair, and 80% where
+# a path lies within decap_critical_slack of a miss. Capacitance per cell
+# is from the kit's typical model, an estimate.
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_min_sites 4
+set decap_bin 40.0
+set decap_free_share 0.5
+set decap_critical_free_share 0.8
+set decap_critical_slack 0.15
+set decap_critical_paths 2000
+set decap_clock_reach 20.0
+set decap_clock_ratio 3.0
+set decap_total_ratio 9.0

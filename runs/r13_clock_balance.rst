@@ -3,6 +3,8 @@ R13 clock balance on the extracted wires
 
 Release 1.0 leaves the ``clk`` registers spread over 0.636 ns at the slow corner (2.417 to 3.053 ns, 0.388 ns from the 1st to the 99th percentile), against the 0.3 ns aimed at. The release record traces the early tail to the tree step, which balances on the platform's clock wire model. That model puts leaves 73 to 79 of the ungated tree at the east end 0.42 to 0.45 ns later than the extraction does, so the tree step padded other branches and left these leaves early. No single wire model fits the extraction better, so R13 balances again in the ECO stage, on the extracted wires.
 
+The branch and its commits 90bde1a and bd44418, which this record names, are not in the repository. R13 therefore cannot be rebuilt from the repository, and its figures stand only as the record of that run. The change is described here so that it can return in a release of its own. Release 1.1 does not contain it.
+
 Change
 ------
 

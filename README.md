@@ -41,7 +41,7 @@ Closed in R11 and again in the release run R12, with SIGNOFF PASS: setup, hold, 
 
 Open:
 
-- The `clk` registers arrive over 0.636 ns at the slow corner with sign-off's extraction (2.417 to 3.053 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires. From the 1st to the 99th percentile they span 0.388 ns (2.479 to 2.867 ns). The seven latest registers sit behind the ECO stage's split-leaf buffers. The rest of the spread lies between leaves of the ungated tree at the east end. The latest of them passes four balance buffers (0.49 ns), which the tree step placed from estimated wires, and its registers arrive 0.54 ns after those of a leaf about 450 um south that passes none (R11 database, `runs/release_1.0.rst`). Run R13 balances the leaves again in the ECO stage, on the extracted wires, on the branch `clock-balance`. It brings the 1st to 99th percentile to 0.297 ns with sign-off's slack unchanged in the checks run so far, and it is not on the main line yet (`runs/r13_clock_balance.rst`).
+- The `clk` registers arrive over 0.636 ns at the slow corner with sign-off's extraction (2.417 to 3.053 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires. From the 1st to the 99th percentile they span 0.388 ns (2.479 to 2.867 ns). The seven latest registers sit behind the ECO stage's split-leaf buffers. The rest of the spread lies between leaves of the ungated tree at the east end. The latest of them passes four balance buffers (0.49 ns), which the tree step placed from estimated wires, and its registers arrive 0.54 ns after those of a leaf about 450 um south that passes none (R11 database, `runs/release_1.0.rst`). Run R13 balanced the leaves again in the ECO stage, on the extracted wires, and brought the 1st to 99th percentile to 0.297 ns with sign-off's slack unchanged in the checks it ran (`runs/r13_clock_balance.rst`). Its commits are not in this repository, so R13 cannot be rebuilt from it, and the change is not part of any release.
 - Mutant 30 (bit 27 of `PEAK_COUNT`) survives sign-off's draw, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter. The directed test `make carry-test` presets the counter from the testbench and checks the carry, and it fails on a copy of the RTL with that mutant. Sign-off's mutant check simulates a flattened copy of the design, where the preset cannot build, so the test stands beside the check and not in it (specification, Verification).
 - Mutants 0 (bit 4 of the first root in the comparison of two merging roots) and 22 (no reset on the first pass's `centre_words`) survive sign-off's draw, and neither has shown a difference at the ports. The directed unit tests `make root-merge-test` and `make centre-reset-test` check the surviving root of a merge and the first pass's cleared output after a core reset, on the RTL with Icarus. Each fails on a copy of the RTL with its mutant (`make root-merge-test-fault`, `make centre-reset-test-fault`). Neither mutant is proven equivalent at the block's ports (specification, Verification).
 
