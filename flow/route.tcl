@@ -92,8 +92,8 @@ detailed_placement
 global_route -end_incremental
 check_antennas -report_file $reports/route_antennas.rpt
 
-# Decap goes in before detailed routing, so the router keeps its Metal1
-# clear of the cells' own shapes.
+# Decap goes in where the charge is drawn while those sites are still free,
+# and before detailed routing, so that the router sees it.
 source flow/decap.tcl
 
 unset_dont_touch [get_cells $macro_output_buffers]
