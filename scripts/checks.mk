@@ -15,7 +15,11 @@ export TARGETS_SPEF_slow TARGETS_SPEF_fast
 OPENROAD_LOG_FILTER := awk '/^Targets at/ { shown = 1 } shown || /^TARGETS FAIL|^Error|^fault /'
 
 .PHONY: checks checks-fault reset-check reset-check-fault scan-check scan-check-fault targets-report targets-report-fault \
-    carry-test carry-test-fault root-merge-test root-merge-test-fault centre-reset-test centre-reset-test-fault
+    carry-test carry-test-fault root-merge-test root-merge-test-fault centre-reset-test centre-reset-test-fault \
+    base-report
+
+# cell counts by kind and the spare clusters' reach, for the run records
+BASE_ODB ?= $(CHECKS_DESIGN)/final.odb
 
 checks: reset-check scan-check targets-report
 
@@ -36,6 +40,15 @@ root-merge-test:
 # the first pass's output in the enabled cycles after a core reset
 centre-reset-test:
 	scripts/centre_reset_test.sh
+
+base-report:
+	@mkdir -p $(CHECKS_OUT)/base
+	ODB=$(BASE_ODB) openroad -exit -no_init scripts/cell_kinds.tcl > $(CHECKS_OUT)/base/cell_kinds.log 2>&1 \
+	    || { cat $(CHECKS_OUT)/base/cell_kinds.log; exit 1; }
+	ODB=$(BASE_ODB) openroad -exit -no_init scripts/spare_reach.tcl > $(CHECKS_OUT)/base/spare_reach.log 2>&1 \
+	    || { cat $(CHECKS_OUT)/base/spare_reach.log; exit 1; }
+	@sed -n '/^kind /,$$p' $(CHECKS_OUT)/base/cell_kinds.log
+	@sed -n '/^clusters /,$$p' $(CHECKS_OUT)/base/spare_reach.log
 
 scan-check:
 	scripts/scan_shift.sh $(SCAN_SOURCE) $(SCAN_REPORT)
