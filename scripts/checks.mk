@@ -20,6 +20,8 @@ OPENROAD_LOG_FILTER := awk '/^Targets at/ { shown = 1 } shown || /^TARGETS FAIL|
 
 # cell counts by kind and the spare clusters' reach, for the run records
 BASE_ODB ?= $(CHECKS_DESIGN)/final.odb
+# the typical corner's extraction for the net capacitance; empty for the placement estimate
+BASE_SPEF ?=
 
 checks: reset-check scan-check targets-report
 
@@ -47,7 +49,10 @@ base-report:
 	    || { cat $(CHECKS_OUT)/base/cell_kinds.log; exit 1; }
 	ODB=$(BASE_ODB) openroad -exit -no_init scripts/spare_reach.tcl > $(CHECKS_OUT)/base/spare_reach.log 2>&1 \
 	    || { cat $(CHECKS_OUT)/base/spare_reach.log; exit 1; }
+	ODB=$(BASE_ODB) SPEF=$(BASE_SPEF) openroad -exit -no_init scripts/net_capacitance.tcl > $(CHECKS_OUT)/base/net_capacitance.log 2>&1 \
+	    || { cat $(CHECKS_OUT)/base/net_capacitance.log; exit 1; }
 	@sed -n '/^kind /,$$p' $(CHECKS_OUT)/base/cell_kinds.log
+	@sed -n '/^net capacitance/,$$p' $(CHECKS_OUT)/base/net_capacitance.log
 	@sed -n '/^clusters /,$$p' $(CHECKS_OUT)/base/spare_reach.log
 
 scan-check:

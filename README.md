@@ -59,7 +59,7 @@ Open:
 | `make checks` | The own checks: four-state reset simulation, scan shift, targets report |
 | `make carry-test` | The directed test of `PEAK_COUNT` across its bit-27 carry, on the RTL with Icarus (`make carry-test-fault` plants the bit-27 fault and expects it to fail) |
 | `make root-merge-test`, `make centre-reset-test` | Directed unit tests of the labeler's merge rule and of the first pass's output after a core reset, on the RTL with Icarus (each `-fault` target plants a surviving mutant and expects the test to fail) |
-| `make base-report` | Cell counts and areas by kind (logic, buffers, clock tree, flops, hold cells, ties, diodes, spares, decap, fill, macros) and the spare clusters' reach from every row and every unit's flops, on the final database (`BASE_ODB` names another) |
+| `make base-report` | Cell counts and areas by kind (logic, buffers, clock tree, flops, hold cells, ties, diodes, spares, decap, fill, macros), the spare clusters' reach from every row and every unit's flops, and the capacitance of the clock nets and the other nets at the typical corner, on the final database (`BASE_ODB` names another, `BASE_SPEF` the typical extraction, without which the placement estimate is used) |
 | `make cases` | Regenerates the test cases from the model |
 
 The project needs the machine's `signoff` command, which is the sign-off: only its verdict SIGNOFF PASS signs the block off. It also needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, jq, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
