@@ -30,3 +30,4 @@ R12,0549e67,release,0.108,,0.022,0,0,1425697,"THREADS=12 make signoff SIGNOFF_AR
 R13,90bde1a,ECO,0.029,0.000,0.024,0,0,1427873,"branch clock-balance, from R12's route.odb: 225 buf_2 balance stages on 220 early leaves, routed and extracted; setup -0.529 before repair, 6 resized, 14 hold buffers; router 0, antennas 0"
 R13,90bde1a,sign-off (partial),0.108,,0.024,0,0,1427873,"signoff run --only parasitics,slack,clocks,electrical,antenna,routing: 6 passed; clk registers 1st to 99th percentile 0.297 ns (R12 0.388)"
 R13,bd44418,sign-off (whole run),0.108,,0.024,0,,1427873,"signoff run --record: 28 checks passed and none failed at the stop, DRC still running; own checks pass"
+R14,0a45448,final fill trial,,,,,0,,"R12 eco.odb filled with decap_8/decap_4 ahead of plain fill (3,399/12,519 cells, about 345 pF): KLayout Metal1 table 0 violations, control 0; no routed Metal1 outside the cells; see r14_decap_drc.rst"
