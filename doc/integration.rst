@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Whithorn-PKF is delivered as a flat hard macro for the detector module concentrator, which carries eight instances, one per readout chip. The die is 2,030.40 x 1,459.08 um (R08). Pixels enter on the west edge and leave on the east edge beside the peak link. The register interface enters on the north edge with its own clock and reset, and ``clk``, ``rst_n`` and the test ports enter on the south edge. This page gives what the concentrator top must provide and what it receives.
+Whithorn-PKF is delivered as a flat hard macro for the detector module concentrator, which carries eight instances, one per readout chip. The die is 2,030.40 x 1,459.08 um, the same in every release. Pixels enter on the west edge and leave on the east edge beside the peak link. The register interface enters on the north edge with its own clock and reset, and ``clk``, ``rst_n`` and the test ports enter on the south edge. This page gives what the concentrator top must provide and what it receives.
 
 Views
 -----
@@ -102,15 +102,15 @@ Clocks
    * - Pin
      - Frequency
      - Source
-     - Insertion delay inside the block (slow corner, R11)
+     - Insertion delay inside the block (slow corner, R15)
    * - ``clk``
      - 137.5 MHz
      - The chip's core clock
-     - Registers 2.417 to 3.053 ns, SRAM macro pins 1.959 to 2.220 ns
+     - Registers 2.397 to 3.105 ns, SRAM macro pins 1.877 to 2.152 ns
    * - ``axil_clk``
      - 68.75 MHz
      - ``clk`` divided by two outside the block
-     - Registers 2.783 to 2.846 ns
+     - Registers 2.779 to 2.836 ns
 
 ``axil_clk`` must be divided synchronously from ``clk`` outside the block, with its rising edges aligned to every second rising edge of ``clk`` at the block's pins. The two clocks are timed together inside the block and data crosses between them without synchronizers, so the chip must hold this alignment. The block's ``axil_clk`` tree is built to the insertion delay of its ``clk`` tree, so the skew at the pins is also the skew seen between the crossing registers. In scan shift both clocks run at 25 MHz.
 
@@ -184,7 +184,94 @@ The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps, 4
 
 The chip must cross the straps with its own TopMetal2 grid and connect at every crossing of the same net. The IR-drop figure assumes horizontal TopMetal2 straps, one pair every 150 um from the die's lower edge, with ``VDD`` centred at y = 37.5 um and ``VSS`` at y = 112.5 um within each pitch. That gives 259 feed points, 133 for ``VDD`` and 126 for ``VSS``, which ``scripts/power_sources.tcl`` writes from the power grid into ``signoff/whithorn_pkf.power.toml``. A chip grid with another pitch or offset needs new feed points and a new IR-drop run.
 
-The specified static drop is 3% per rail from the chip's supply to the block's cells, and the drops of the two grids add. The block's grid is designed for about 1.5% from the crossings, which leaves about 1.5% for the concentrator's own grid up to the crossings. With the feed points above, the block's drop was 0.19% (2.27 mV) on ``VDD`` and 0.25% (3.04 mV) on ``VSS`` at 137 mW, the power of the gate-level workload at the typical corner (R11).
+The specified static drop is 3% per rail from the chip's supply to the block's cells, and the drops of the two grids add. The block's grid is designed for about 1.5% from the crossings, which leaves about 1.5% for the concentrator's own grid up to the crossings. With the feed points above, the block's drop was 0.40% (4.77 mV) on ``VDD`` and 0.25% (2.98 mV) on ``VSS`` at 140.3 mW, the power of the gate-level workload at the typical corner (R15). The worst ``VDD`` point lies in the south-east corner, east of the last ``VDD`` strap at x = 1,922.58 um, where the rails are fed from one side only.
+
+Decap and spare cells
+---------------------
+
+From release 1.1 the base layers carry decoupling capacitance and spare cells. Both are described in the specification (Decoupling capacitance, Spare cells), and the figures below are from run R15.
+
+The block holds 55,925 decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) of about 1.73 nF, 11.3 times the capacitance of its clock nets, in 21.9% of the core. About a third of it stands beside the clock tree's drivers and in the densest logic, placed before detailed routing, and the rest fills the gaps left after the last repair. Their leakage is about 38.5 uW at the typical corner, and they are in the netlist for LVS. The decap is an estimate from the kit's typical transistor model, and the droop that it allows at a clock edge (about 8% by charge sharing, the decap alone) is an estimate too. The chip's own decap and package are not part of it, and no dynamic drop was analysed.
+
+Seventy spare clusters of 18 cells stand on a 200 um grid over the core, named ``spare_<cluster>_<index>``. Each holds two ``sg13g2_sdfrbpq_1`` scan flops with clear, two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``, and a ``sg13g2_tielo`` and ``sg13g2_tiehi`` that tie the cluster's inputs (nets ``spare_<cluster>_low`` and ``spare_<cluster>_high``). Gate outputs are open. The spare flops are clocked by ``clk`` as sinks of the ungated tree, their clears are tied high, and they are stitched into the scan chains like every other flop.
+
+The table gives, for each unit, how far its flops lie from the nearest cluster's centre (Manhattan distance) and how many clusters lie within 200 um of at least one of its flops, on the final database of R15 (``make base-report``). Every point of every row lies within 250.2 um of a cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 20 18 20
+
+   * - Unit
+     - Flops
+     - Mean distance (um)
+     - Farthest (um)
+     - Clusters within 200 um
+   * - ``u_labeler``
+     - 2,751
+     - 91.7
+     - 221.5
+     - 32
+   * - ``u_pass1``
+     - 1,474
+     - 97.4
+     - 195.8
+     - 32
+   * - ``u_pass2``
+     - 1,489
+     - 98.0
+     - 201.8
+     - 32
+   * - ``u_peak_queue``
+     - 1,167
+     - 96.7
+     - 199.9
+     - 17
+   * - ``u_pixel_in``
+     - 352
+     - 108.8
+     - 222.3
+     - 22
+   * - ``u_pixel_out``
+     - 19
+     - 64.7
+     - 146.6
+     - 10
+   * - ``u_record_engine``
+     - 1,252
+     - 85.8
+     - 190.8
+     - 29
+   * - ``u_regs``
+     - 69
+     - 145.0
+     - 238.3
+     - 4
+   * - ``u_reset_axil``
+     - 2
+     - 182.5
+     - 184.7
+     - 2
+   * - ``u_reset_core``
+     - 2
+     - 102.3
+     - 107.8
+     - 2
+   * - ``u_row_store``
+     - 1,062
+     - 77.7
+     - 199.2
+     - 37
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A change to the logic after the base layers are fixed can be made in the signal metals alone. It may rewire Metal1 to Metal5 and Via1 to Via4 inside the block. Activ, GatPoly, the contacts and the cells stay as they are, and TopMetal1, which carries the supply pins, stays as well. A change can use:
+
+- the gates and buffers of the clusters within reach, with their inputs moved from the tie net to new drivers;
+- the two spare flops of a cluster, which are already on the clock tree and in a scan chain. Using one moves its data input from the tie net, its clear from the tie to the nearest leaf of the core reset tree, and its output to the new loads. Its clock and scan connections stay as they are;
+- the decap cells, which can be given up to free their Metal1 for routing, but not replaced by logic, since their sites hold no spare transistor that a metal change can use.
+
+A change that moves a port, uses more cells than the clusters within reach hold, or needs a new clock gate needs a new base. Every change must be judged again by sign-off: timing, the scan chains, equivalence against the changed RTL, LVS and DRC.
 
 Test
 ----
@@ -194,7 +281,7 @@ Test
 Liberty readback
 ----------------
 
-Each Liberty view was read back with the LEF (``make views-readback``) and compared with the block's own timing at the same corner, on the final netlist and sign-off's parasitics of R11, over a few arcs of every interface. Inputs are compared on their setup and hold arcs and outputs on their clock-to-output arcs, with ideal edges at the pins, no uncertainty, no derate and 10 fF loads, which is how the model writer times the block. Figures are in nanoseconds. The input arcs agree exactly. The views give every clock-to-output 22 to 25 ps later than the block at the slow corner and 9 to 10 ps later at the fast one, and their early and late figures are one arc, so a hold check at the chip against an output of the block is optimistic by up to that much. The LEF and the Liberty views name the same 257 signal pins.
+Each Liberty view was read back with the LEF (``make views-readback``) and compared with the block's own timing at the same corner, on the final netlist and sign-off's parasitics of R15, over a few arcs of every interface. Inputs are compared on their setup and hold arcs and outputs on their clock-to-output arcs, with ideal edges at the pins, no uncertainty, no derate and 10 fF loads, which is how the model writer times the block. Figures are in nanoseconds. The input arcs agree exactly. The views give every clock-to-output 22 to 25 ps later than the block at the slow corner and 9 to 11 ps later at the fast one, and their early and late figures are one arc, so a hold check at the chip against an output of the block is optimistic by up to that much. The LEF and the Liberty views name the same 257 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -208,63 +295,63 @@ Each Liberty view was read back with the LEF (``make views-readback``) and compa
      - Block, fast
    * - ``s_axis_tvalid`` to ``clk``
      - setup
-     - -0.503
-     - -0.503
-     - -0.334
-     - -0.334
+     - -0.494
+     - -0.494
+     - -0.321
+     - -0.321
    * - ``s_axis_tvalid`` to ``clk``
      - hold
-     - 1.088
-     - 1.088
-     - 0.553
-     - 0.553
+     - 1.154
+     - 1.154
+     - 0.587
+     - 0.587
    * - ``clk`` to ``m_axis_tvalid``
      - clock to output
-     - 2.581
-     - 2.559
-     - 1.215
-     - 1.206
+     - 2.663
+     - 2.639
+     - 1.221
+     - 1.212
    * - ``m_peak_tready`` to ``clk``
      - setup
-     - 0.442
-     - 0.442
-     - -0.036
-     - -0.036
+     - 0.367
+     - 0.367
+     - -0.051
+     - -0.051
    * - ``m_peak_tready`` to ``clk``
      - hold
-     - 1.205
-     - 1.205
-     - 0.631
-     - 0.631
+     - 1.346
+     - 1.346
+     - 0.682
+     - 0.682
    * - ``clk`` to ``m_peak_tvalid``
      - clock to output
-     - 2.895
-     - 2.870
-     - 1.320
-     - 1.310
+     - 3.069
+     - 3.043
+     - 1.350
+     - 1.339
    * - ``s_axil_awvalid`` to ``axil_clk``
      - setup
-     - 0.217
-     - 0.217
-     - -0.015
-     - -0.015
+     - 0.349
+     - 0.349
+     - 0.026
+     - 0.026
    * - ``s_axil_awvalid`` to ``axil_clk``
      - hold
-     - 1.470
-     - 1.470
-     - 0.645
-     - 0.645
+     - 1.481
+     - 1.481
+     - 0.649
+     - 0.649
    * - ``axil_clk`` to ``s_axil_rdata[0]``
      - clock to output
-     - 3.120
-     - 3.096
+     - 3.147
+     - 3.123
+     - 1.320
      - 1.310
-     - 1.300
 
 Enable and merge broadcast
 --------------------------
 
-The enable ``en`` and the merge-table broadcast close as plain single-cycle paths with no timing exception. The table gives their path ends and worst slacks in nanoseconds on the final database of R11, with sign-off's parasitics of each corner. The ``en`` register drives 182 pins through a tree of 68 buffers: 104 clock-gate enables, 77 other logic pins and one scan input. Through the 134 clock gates that it enables it clocks 7,415 flops, and with the flops that take it at a data pin and the 12 enable pins of the row-store macros it reaches 7,481 flops and 12 macro pins in one cycle. The broadcast writes all 64 table entries, 384 root bits, and its worst path at the slow corner runs through 22 cells from ``u_labeler.pixel_west_reg``.
+The enable ``en`` and the merge-table broadcast close as plain single-cycle paths with no timing exception. The table gives their path ends and worst slacks in nanoseconds on the final database of R15, with sign-off's parasitics of each corner (``make checks``). The ``en`` register drives 186 pins through a tree of 69 buffers: 104 clock-gate enables, 77 other logic pins, four antenna diodes and one scan input. Through the 134 clock gates that it enables it clocks 7,415 flops, and with the flops that take it at a data pin and the 12 enable pins of the row-store macros it reaches 7,481 flops and 12 macro pins in one cycle. The broadcast writes all 64 table entries, 384 root bits, and its worst path at the slow corner runs through 29 cells from ``u_labeler.pixel_north_reg``.
 
 .. list-table::
    :header-rows: 1
@@ -278,23 +365,23 @@ The enable ``en`` and the merge-table broadcast close as plain single-cycle path
      - Hold, fast
    * - ``en``
      - 404
-     - +1.416
-     - +1.045
-     - +4.826
-     - +0.325
+     - +1.149
+     - +0.926
+     - +4.721
+     - +0.305
    * - Merge broadcast
      - 384
-     - +0.579
-     - +0.673
-     - +4.517
-     - +0.242
+     - +0.745
+     - +0.698
+     - +4.579
+     - +0.252
 
 Not checked
 -----------
 
 - The skew between the ``clk`` and ``axil_clk`` pins is in no Liberty arc, and only the chip's own check covers it.
 - The Liberty views are compared with the block's timing only on the arcs listed above. No view is made at the typical corner.
-- Static IR drop was computed at the typical corner, at the workload's power and with the feed points above. Dynamic drop and the current density in the straps were not checked.
-- DRC ran on the KLayout decks with the SRAM macros as black boxes, and density was not checked (R11).
+- Static IR drop was computed at the typical corner, at the workload's power and with the feed points above. Dynamic drop and the current density in the straps were not checked. The decap's capacitance and the droop figure are estimates.
+- DRC ran on the KLayout decks with the SRAM macros as black boxes, and density was not checked (R15).
 - Scan capture, with ``test_mode`` high and ``scan_en`` low, is not a timed mode. Only functional operation and scan shift are timed.
 - No chip-level run has read the views yet.

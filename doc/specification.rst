@@ -286,6 +286,99 @@ Power grid
 
 The grid is Metal1 rails under vertical TopMetal1 straps, which are also the block's supply pins. Metal5 straps cross the macros to reach their Metal4 supply pins. TopMetal2 stays free for the chip. Signals route on Metal1 to Metal5. The specified static drop is 3% per rail, fed at the TopMetal1 pins where the chip's TopMetal2 crosses them. Because the concentrator's own grid adds to it, the grid is designed for about 1.5% inside the block, and the integration notes give the split.
 
+Decoupling capacitance
+^^^^^^^^^^^^^^^^^^^^^^
+
+The block draws about 0.83 nC from its supply in every cycle (137 mW at the typical corner, 1.2 V and 137.5 MHz, R11). Most of it is drawn just after the rising clock edge, when the clock tree, the registers and the enable tree switch together. The clock nets alone hold 168 pF at global route with the slow corner's wire model (R15), so every edge takes about 0.20 nC from the rails within the clock's slew. Decap is sized so that this charge, taken from the capacitance between the rails with no help from the grid, lowers the supply by no more than 10%. That asks for nine times the clock nets' capacitance, about 1.51 nF. The slow corner's 1.08 V lies the same 10% below the nominal supply.
+
+The kit's decap cells are thin-oxide MOS capacitors. The figures below are estimates from the kit's typical transistor model at 1.2 V and 25 °C, with the leakage from the typical Liberty (R14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - Cell
+     - Sites
+     - Capacitance
+     - Per site
+     - Leakage
+   * - ``sg13g2_decap_8``
+     - 7
+     - 35.5 fF
+     - 5.07 fF
+     - 0.79 nW
+   * - ``sg13g2_decap_4``
+     - 4
+     - 17.9 fF
+     - 4.48 fF
+     - 0.40 nW
+
+Decap goes in at two points of the flow. After the last global route, and before detailed routing so that the router sees it, the route stage places fixed decap where the charge is drawn. Every clock buffer and clock gate first gets three times the capacitance that it drives, in the gaps of its own row and the two rows on either side, within 20 um. The 40 um bins with the most logic area then get decap in their smallest gaps first, until the total reaches nine times the clock nets' capacitance. In every bin, half of the free sites stay free for legalization, antenna diodes and the ECO stage's repair. Where a setup path within 0.15 ns of a miss passes through the bin or a neighbouring bin, 80% stay free. Only gaps of four sites or more take decap, and each gap is filled from one end, so that the sites left free stay together. The final stage then fills what the ECO stage left free with decap ahead of plain fill, because no repair follows.
+
+In R15 the route stage placed 21,090 decap cells (13,056 ``sg13g2_decap_8`` and 8,034 ``sg13g2_decap_4``) of 607 pF on 32.7% of the free sites: 267 pF beside 3,389 clock drivers and the rest in the densest bins. It stopped short of the 1.51 nF target, because 758 of the 1,380 bins lay on or beside a path within 0.15 ns of a miss at global route and kept 80% of their sites free. The final fill put 34,835 more (28,346 and 6,489) of 1,122 pF into the gaps that the ECO stage left free.
+
+.. list-table:: Decap in R15's final database (estimates, typical corner)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Decap cells
+     - 55,925 (41,402 ``sg13g2_decap_8``, 14,523 ``sg13g2_decap_4``)
+   * - Capacitance
+     - 1.73 nF, 11.3 times the clock nets' 152.5 pF
+   * - Area
+     - 631,241 um\ :sup:`2`, 28.9% of the rows and 21.9% of the core
+   * - Leakage
+     - 38.5 uW
+   * - Droop at a clock edge, charge sharing
+     - 8.1% (152.5 / (152.5 + 1,729)), within the 10% budget
+
+The clock nets' capacitance here is from sign-off's extraction at the typical corner (``make base-report``). The droop figure counts the decap alone. It leaves out the grid, which refills the charge during the edge, and the capacitance of the idle logic (the other nets hold 1.20 nF) and of the wells, which all lower the droop. It also leaves out the package's inductance and the shape of the current within the edge, which no tool here computes: no dynamic drop was analysed.
+
+Spare cells
+^^^^^^^^^^^
+
+Spare cells stand in clusters for a metal-only change. A cluster holds the cells that a typical patch of this design needs, with two buffers strong enough to drive a long ECO net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - Register, the design's scan flop with clear
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - Gating and inversion
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - Gating
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - Compare and parity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Select
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - Complex gates
+   * - ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - 1 each
+     - Long ECO nets
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - Ties of the cluster's inputs
+
+The clusters sit on a 200 um grid that starts 100 um inside the core's lower-left corner, 10 by 7 points. A point on a macro or its halo moves to the nearest point of a row. Every point of every row, sampled every 20 um, then lies within 250.2 um (Manhattan distance) of a cluster's centre, and every unit has between 2 (each two-flop reset synchronizer) and 37 clusters within 200 um of its flops (``make base-report`` on the final database of R15). The 70 clusters hold 1,260 cells (1,120 gates and 140 flops) and 140 tie cells in 21,972 um\ :sup:`2`. That is 2.0% of the 63,022 logic cells of the synthesized netlist and 2.2% of their area.
+
+The spares are placed after global placement, before the scan chains are stitched. Every gate input is tied low through the cluster's ``sg13g2_tielo`` and every output is left open. The gates and ties are marked ``dont_touch``, so that repair neither sizes nor removes them and the tie cells are not split. A change reconnects a spare input from the tie net to its new driver.
+
+The spare flops are not marked, because the tree builder stops on a flop that it may not touch. Their clock pins are on ``clk`` from the start, so the tree builder makes them sinks of the ungated tree, balanced with the other registers, and a change never adds a load to a leaf that is already at its fanout limit. Their data inputs are tied low and their clears tied high through the cluster's ties. The chains are stitched through them by location like every other flop, so their scan connection is in place and the scan check shifts through them. A change that uses a spare flop reconnects its data input and output, and moves its clear from the tie to the nearest leaf of the core reset tree. The 140 clocked spare flops draw 0.84 mW (6.0 uW each) in their own clock pins at the typical corner, by sign-off's power analysis of R15, and their leaf wires and the 47 clock buffers that the tree gained with them draw more, which was not separated.
+
 Clocking
 --------
 

@@ -31,3 +31,9 @@ R13,90bde1a,ECO,0.029,0.000,0.024,0,0,1427873,"branch clock-balance, from R12's 
 R13,90bde1a,sign-off (partial),0.108,,0.024,0,0,1427873,"signoff run --only parasitics,slack,clocks,electrical,antenna,routing: 6 passed; clk registers 1st to 99th percentile 0.297 ns (R12 0.388)"
 R13,bd44418,sign-off (whole run),0.108,,0.024,0,,1427873,"signoff run --record: 28 checks passed and none failed at the stop, DRC still running; own checks pass"
 R14,0a45448,final fill trial,,,,,0,,"R12 eco.odb filled with decap_8/decap_4 ahead of plain fill (3,399/12,519 cells, about 345 pF): KLayout Metal1 table 0 violations, control 0; no routed Metal1 outside the cells; see r14_decap_drc.rst"
+R15,0a45448,detailed placement,0.013,0.000,,,,,"clean clone; 70 spare clusters (1,260 gates and ties, 140 flops) after global placement; ideal clocks, estimated wires (R12 +0.016)"
+R15,0a45448,global route,,,,0,,,"21,090 decap cells, 607 pF, before detailed routing (267 pF beside 3,389 clock drivers); 758 of 1,380 bins on critical paths kept 80% free"
+R15,0a45448,detailed route,-0.091,-0.118,,0,0,,"7 iterations to 0 (first 19,437; R12 18,866 and 8), one antenna round (4 nets); slack from a slow-corner session with the flow's extraction"
+R15,0a45448,ECO,0.011,0.000,0.034,0,0,,"4 leaf clock nets split by 14 buffers; 10 resized, 2 buffers, 6 hold buffers; router 0, antennas 0"
+R15,ca2f1f5,final,0.160,0.000,0.018,0,0,1454309,"final fill without fill_8: 34,835 more decap cells (1,122 pF), 55,925 in all, 1.73 nF; flow's extraction"
+R15,3b42299,sign-off,0.160,,0.018,0,0,1454309,"signoff run --record: SIGNOFF PASS, 30 passed, nothing pending; DRC 0 over 862 rules; LVS 11 of 11; IR VDD 0.40%, VSS 0.25% at 140.3 mW; own checks pass"

@@ -4,46 +4,61 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 ![layout](runs/layout.png)
 
-The picture is the routed layout of run R11 (commit d34d850, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band.
+The picture is the routed layout of run R15 (the base layers of release 1.1, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band, the 70 spare clusters as red squares and the decap in green.
 
-**Status.** The block is signed off, and release 1.0 is recorded (`runs/release_1.0.rst`). Release 1.0 is commit 0549e67 as built by run R12, one uninterrupted `THREADS=12 make signoff SIGNOFF_ARGS="--release -j 14"` from a clean checkout. Its `signoff run --release` gives SIGNOFF PASS in both modes at every corner, with 31 checks passed, three not applicable and nothing pending, and the own checks pass on the same database. R12 rebuilt R11's databases byte for byte (the GDS apart from its timestamps), so the figures below are R11's, which wrote the sign-off record. Later commits add the carry test and documents and change no RTL, constraint, flow script, view or sign-off configuration. The RTL is frozen at 98935c2 (see the specification).
+**Status.** The 1.1 base layers are signed off: R15, a clean build with decap and spare cells, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run, with 30 checks passed, four not applicable and nothing pending, and the own checks pass on the same database. Its run wrote `runs/signoff.csv`. The release run of 1.1 is recorded in `runs/release_1.1.rst` once it has judged the same database.
+
+Release 1.0 is commit 0549e67 as built by run R12 (`runs/release_1.0.rst`): no decap and no spare cells, signed off with SIGNOFF PASS in both modes at every corner. Release 1.1 adds decap and 70 clusters of spare cells to the base layers and changes nothing else that reaches the layout: RTL, constraints, floorplan, die area and timing budgets are those of 1.0.
 
 ## Targets
 
-Figures come from run R11, the clean rebuild that wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r11_macro_outputs_and_clock_leaves.rst`). R12, the release run of commit 0549e67, rebuilt the same databases and compared its figures with that record within the release bars (`runs/release_1.0.rst`). CI (`.ci/run`) passed on a clean clone of 6d7d3b3 in 19 minutes, and later commits change only documents and run records.
+Figures come from run R15, the clean build of the 1.1 base layers whose whole sign-off run wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r15_decap_and_spares.rst`), unless the row names another run. The own checks (reset, scan, targets) ran on the same final database. CI (`.ci/run`) ran on a clean clone of 3b42299 in 21 minutes beside the sign-off run; later commits change only documents, run records and the record of figures.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 7.2727 ns, 220 ps uncertainty, 5% OCV | +0.108 ns worst slack in `func` | R11 |
-| Hold at every corner | 50 ps uncertainty, 350 ps between the clocks | +0.024 ns slow, +0.045 ns typical, +0.022 ns fast, both modes | R11 |
-| Slew, capacitance and fanout | Liberty limits, fanout 8 | met at every corner | R11 |
-| Clock insertion (slow) | `axil_clk` built to the `clk` insertion delay, macro clocks about 0.5 ns early | `clk` registers 2.417 to 3.053 ns, `axil_clk` registers 2.783 to 2.846 ns, macro pins 1.959 to 2.220 ns | R11 |
-| Port registers | within 500 ps of the mean arrival | met on every interface | R11 |
-| Clock slew at the typical corner | 150 ps | met on every clock pin | R11 |
-| Global route | no overflow | 0 overflow | R11 |
-| Router DRC and antennas | clean | 0 violations, 0 antenna nets, after the ECO stage | R11 |
-| KLayout DRC, LVS | clean | 0 violations over 862 KLayout rules, with the SRAM macros as black boxes and density not checked; LVS 11 of 11 | R11 |
-| Static IR drop | within 3% per rail, fed at the TopMetal1 pins under the chip's TopMetal2 | VDD 0.19% (2.27 mV), VSS 0.25% (3.04 mV) at 137 mW from the gate-level workload, typical corner | R11 |
-| Frame rate | at least 2,000 Hz | 2,098.1 Hz (bench `workload`, continuous TVALID) | R11 |
-| Latency | constant, at most 1,056 accepted pixels | 1,054, constant in every run, also with 1 to 64-cycle gaps | R11 |
-| Outline | about 1.4:1, long axis east-west | 2,030.40 x 1,459.08 um, 1.392:1, the frozen die-area goal | R11 |
-| Starting utilization | 53% | 53.00% (67.99% placed, with the trees and repair cells) | R11 |
-| Scan | full scan, no chain over 600 flops | 24 chains, longest 417, each shifted through on the final netlist | R11 |
-| Size | about 33,000 cells (limit plans 66,000) | 63,022 logic cells with 64 labels | R11 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | R11 |
-| Coverage | 90% of lines and branches | 100% of lines (902), 99.7% of branches (310 of 311) | R11 |
-| `en` | plain single-cycle path, slack and loads at both corners | 7,481 flops (7,415 through 134 clock gates) and 12 macro enables through 68 buffers; setup +1.416 ns (slow), hold +0.325 ns (fast); no exception | R11 |
-| Merge broadcast | plain single-cycle path, slack and loads at both corners | 64 entries, 384 path ends; setup +0.579 ns (slow), hold +0.242 ns (fast); no exception | R11 |
+| Core clock, setup at the slow corner | 7.2727 ns, 220 ps uncertainty, 5% OCV | +0.160 ns worst slack in `func` | R15 |
+| Hold at every corner | 50 ps uncertainty, 350 ps between the clocks | +0.079 ns slow, +0.060 ns typical, +0.018 ns fast, both modes | R15 |
+| Slew, capacitance and fanout | Liberty limits, fanout 8 | met at every corner | R15 |
+| Clock insertion (slow) | `axil_clk` built to the `clk` insertion delay, macro clocks about 0.5 ns early | `clk` registers 2.397 to 3.105 ns, `axil_clk` registers 2.779 to 2.836 ns, macro pins 1.877 to 2.152 ns | R15 |
+| Port registers | within 500 ps of the mean arrival | met on every interface | R15 |
+| Clock slew at the typical corner | 150 ps | met on every clock pin | R15 |
+| Global route | no overflow | 0 overflow | R15 |
+| Router DRC and antennas | clean | 0 violations, 0 antenna nets, after the ECO stage | R15 |
+| KLayout DRC, LVS | clean | 0 violations over 862 KLayout rules, with the SRAM macros as black boxes and density not checked; LVS 11 of 11 with the decap and spare cells in the netlist | R15 |
+| Static IR drop | within 3% per rail, fed at the TopMetal1 pins under the chip's TopMetal2 | VDD 0.40% (4.77 mV), VSS 0.25% (2.98 mV) at 140.3 mW from the gate-level workload, typical corner (R11: 0.19% and 0.25%) | R15 |
+| Power | none specified | 140.3 mW at the typical corner (R11: 136.6 mW), of which decap leakage 0.04 mW and spare cells 0.84 mW | R15 |
+| Frame rate | at least 2,000 Hz | 2,098.1 Hz (bench `workload`, continuous TVALID) | R15 |
+| Latency | constant, at most 1,056 accepted pixels | 1,054, constant in every run, also with 1 to 64-cycle gaps | R15 |
+| Outline | about 1.4:1, long axis east-west | 2,030.40 x 1,459.08 um, 1.392:1, the frozen die-area goal | R15 |
+| Starting utilization | 53% | 53.00% (68.99% placed, with the trees, repair cells and spares; R11 67.99%) | R15 |
+| Scan | full scan, no chain over 600 flops | 24 chains, longest 423 with the spare flops, each shifted through on the final netlist | R15 |
+| Size | about 33,000 cells (limit plans 66,000) | 63,022 logic cells with 64 labels, and 1,400 spare cells | R15 |
+| Decap | sized from the clock edge's charge for 10% droop (specification) | 1.73 nF in 55,925 cells, 11.3 times the clock nets' 152.5 pF, 21.9% of the core; droop 8.1% by charge sharing (estimates) | R15 |
+| Spare cells | 1 to 2% of the logic cells, every area within reach | 70 clusters, 1,260 cells (2.0%), every row point within 250.2 um of a cluster | R15 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | R15 |
+| Coverage | 90% of lines and branches | 100% of lines (902), 99.7% of branches (310 of 311) | R15 |
+| `en` | plain single-cycle path, slack and loads at both corners | 7,481 flops (7,415 through 134 clock gates) and 12 macro enables through 69 buffers; setup +1.149 ns (slow), hold +0.305 ns (fast); no exception | R15 |
+| Merge broadcast | plain single-cycle path, slack and loads at both corners | 64 entries, 384 path ends; setup +0.745 ns (slow), hold +0.252 ns (fast); no exception | R15 |
 
 ## Closed and open
 
-Closed in R11 and again in the release run R12, with SIGNOFF PASS: setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew, capacitance and fanout, clock slew, equivalence, the RTL match, structure, crossings, the gate-level bench on both netlists, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the committed views against the rebuilt ones, and the goals (frame rate, latency, die area). The own checks passed on the final netlist and routed database: the four-state reset simulation, the scan shift through all 24 chains and the targets report at both corners. `runs/signoff.csv` holds R11's figures, and R12's release run matched all 17 of them.
+Closed in R15, the clean build of the 1.1 base layers, with SIGNOFF PASS in its whole sign-off run (`--record`): setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew, capacitance and fanout, clock slew, equivalence, the RTL match, structure, crossings, the gate-level bench on both netlists, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the committed views against the rebuilt ones, and the goals (frame rate, latency, die area). Structure, equivalence and LVS accept the spare and decap cells with no new exception or waiver. The own checks passed on the same final netlist and routed database: the four-state reset simulation, the scan shift through all 24 chains (the spare flops included) and the targets report at both corners. `runs/signoff.csv` holds R15's figures.
 
 Open:
 
-- The `clk` registers arrive over 0.636 ns at the slow corner with sign-off's extraction (2.417 to 3.053 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires. From the 1st to the 99th percentile they span 0.388 ns (2.479 to 2.867 ns). The seven latest registers sit behind the ECO stage's split-leaf buffers. The rest of the spread lies between leaves of the ungated tree at the east end. The latest of them passes four balance buffers (0.49 ns), which the tree step placed from estimated wires, and its registers arrive 0.54 ns after those of a leaf about 450 um south that passes none (R11 database, `runs/release_1.0.rst`). Run R13 balanced the leaves again in the ECO stage, on the extracted wires, and brought the 1st to 99th percentile to 0.297 ns with sign-off's slack unchanged in the checks it ran (`runs/r13_clock_balance.rst`). Its commits are not in this repository, so R13 cannot be rebuilt from it, and the change is not part of any release.
+- The `clk` registers arrive over 0.708 ns at the slow corner with sign-off's extraction (2.397 to 3.105 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires (R11: 0.636 ns). The latest registers sit behind the ECO stage's split-leaf buffers, and the rest of the spread lies between leaves of the ungated tree at the east end, as analysed for release 1.0 (`runs/release_1.0.rst`). Run R13 balanced the leaves of R12 again in the ECO stage, but its commits are not in this repository, so R13 cannot be rebuilt from it, and the change is not part of any release (`runs/r13_clock_balance.rst`).
+- The decap's capacitance, its leakage and the droop figure are estimates from the kit's typical transistor model and a charge-sharing estimate. No dynamic drop was analysed, because no tool here computes it.
+- R15's `VDD` drop of 0.40% is twice R12's 0.19% on the same grid, with the same feed points and nearly the same power in the region of its worst point. The solver shows steps of up to 3 mV between nodes a few micrometres apart on single Metal1 rails, 69 of them against 9 in R12, next to decap cells. The cause was not resolved, and the figure stands as sign-off's (`runs/r15_decap_and_spares.rst`).
+- The ECO session reads the write-data paths of `u_record_engine.u_ram_hi` about 0.4 ns worse than a session with the slow corner alone, in R12 as in R15, and repairs them by resizing. The cause of that difference was not traced (`runs/r15_decap_and_spares.rst`).
 - Mutant 30 (bit 27 of `PEAK_COUNT`) survives sign-off's draw, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter. The directed test `make carry-test` presets the counter from the testbench and checks the carry, and it fails on a copy of the RTL with that mutant. Sign-off's mutant check simulates a flattened copy of the design, where the preset cannot build, so the test stands beside the check and not in it (specification, Verification).
 - Mutants 0 (bit 4 of the first root in the comparison of two merging roots) and 22 (no reset on the first pass's `centre_words`) survive sign-off's draw, and neither has shown a difference at the ports. The directed unit tests `make root-merge-test` and `make centre-reset-test` check the surviving root of a merge and the first pass's cleared output after a core reset, on the RTL with Icarus. Each fails on a copy of the RTL with its mutant (`make root-merge-test-fault`, `make centre-reset-test-fault`). Neither mutant is proven equivalent at the block's ports (specification, Verification).
+
+## Building either release
+
+| Release | Commit | How |
+|---|---|---|
+| 1.0 | 0549e67 | `git checkout 0549e67`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/`. R12 built it so in 2 h 54 min. |
+| 1.1 | @COMMIT11@ | `git checkout release-1.1`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/` (see `runs/release_1.1.rst`) |
 
 ## Building, checking and taking the views
 
