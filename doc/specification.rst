@@ -377,7 +377,7 @@ The clusters sit on a 200 um grid that starts 100 um inside the core's lower-lef
 
 The spares are placed after global placement, before the scan chains are stitched. Every gate input is tied low through the cluster's ``sg13g2_tielo`` and every output is left open. The gates and ties are marked ``dont_touch``, so that repair neither sizes nor removes them and the tie cells are not split. A change reconnects a spare input from the tie net to its new driver.
 
-The spare flops are not marked, because the tree builder stops on a flop that it may not touch. Their clock pins are on ``clk`` from the start, so the tree builder makes them sinks of the ungated tree, balanced with the other registers, and a change never adds a load to a leaf that is already at its fanout limit. Their data inputs are tied low and their clears tied high through the cluster's ties. The chains are stitched through them by location like every other flop, so their scan connection is in place and the scan check shifts through them. A change that uses a spare flop reconnects its data input and output, and moves its clear from the tie to the nearest leaf of the core reset tree. The 140 clocked spare flops draw 0.84 mW (6.0 uW each) in their own clock pins at the typical corner, by sign-off's power analysis of R15, and their leaf wires and the 47 clock buffers that the tree gained with them draw more, which was not separated.
+The spare flops are not marked, because the tree builder stops on a flop that it may not touch. Their clock pins are on ``clk`` from the start, so the tree builder makes them sinks of the ungated tree, balanced with the other registers, and a change never adds a load to a leaf that is already at its fanout limit. Their data inputs are tied low and their clears tied high through the cluster's ties. The chains are stitched through them by location like every other flop, so their scan connection is in place and the scan check shifts through them. A change that uses a spare flop reconnects its data input and output, and moves its clear from the tie to the nearest leaf of the core reset tree. The 140 clocked spare flops draw 0.84 mW (6.0 uW each) in their own clock pins at the typical corner, by sign-off's power analysis of R15, and their leaf wires and the clock buffers that drive them draw more, which was not separated (the tree of R15 has 47 buffers more than R12's).
 
 Clocking
 --------

@@ -259,4 +259,4 @@ The whole run gave SIGNOFF PASS with 30 checks passed and four not applicable (`
    TARGETS PASS at the slow corner
    TARGETS PASS at the fast corner
 
-The whole run took 85 minutes with 14 jobs, 79 of them in DRC. The recorded figures: setup +0.160 ns, hold +0.018 ns, 140.25 mW, cell area 1.454 mm\ :sup:`2`, 3.83 m of wire, 58,848 timed endpoints, 8 exceptions. ``make views-readback`` on R15's views agrees with the block's own timing on every input arc and gives every clock-to-output 22 to 25 ps later at the slow corner and 9 to 11 ps later at the fast one, as for release 1.0.
+The whole run took 87 minutes with 14 jobs, and DRC, the last check, ended 85 minutes in. The recorded figures: setup +0.160 ns, hold +0.018 ns, 140.25 mW, cell area 1.454 mm\ :sup:`2`, 3.83 m of wire, 58,848 timed endpoints, 8 exceptions. ``make views-readback`` on R15's views agrees with the block's own timing on every input arc and gives every clock-to-output 22 to 25 ps later at the slow corner and 9 to 11 ps later at the fast one, as for release 1.0.

@@ -6,13 +6,13 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 The picture is the routed layout of run R15 (the base layers of release 1.1, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band, the 70 spare clusters as red squares and the decap in green.
 
-**Status.** The 1.1 base layers are signed off: R15, a clean build with decap and spare cells, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run, with 30 checks passed, four not applicable and nothing pending, and the own checks pass on the same database. Its run wrote `runs/signoff.csv`. The release run of 1.1 is recorded in `runs/release_1.1.rst` once it has judged the same database.
+**Status.** Release 1.1 is signed off and recorded (`runs/release_1.1.rst`). Its base layers carry 55,925 decap cells and 70 clusters of spare cells. R15, a clean build, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run (30 checks passed, four not applicable, nothing pending, DRC over all 862 rules), which wrote `runs/signoff.csv`. `signoff run --release` on the same database then gave SIGNOFF PASS with 31 checks passed and the record 17 of 17, and the own checks pass on the same database.
 
 Release 1.0 is commit 0549e67 as built by run R12 (`runs/release_1.0.rst`): no decap and no spare cells, signed off with SIGNOFF PASS in both modes at every corner. Release 1.1 adds decap and 70 clusters of spare cells to the base layers and changes nothing else that reaches the layout: RTL, constraints, floorplan, die area and timing budgets are those of 1.0.
 
 ## Targets
 
-Figures come from run R15, the clean build of the 1.1 base layers whose whole sign-off run wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r15_decap_and_spares.rst`), unless the row names another run. The own checks (reset, scan, targets) ran on the same final database. CI (`.ci/run`) ran on a clean clone of 3b42299 in 21 minutes beside the sign-off run; later commits change only documents, run records and the record of figures.
+Figures come from run R15, the clean build of the 1.1 base layers whose whole sign-off run wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r15_decap_and_spares.rst`), unless the row names another run. The own checks (reset, scan, targets) ran on the same final database. CI (`.ci/run`) passed on a clean clone of 5266188 with an empty HOME in 20 minutes, beside the release run; later commits change only documents and run records.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -50,6 +50,8 @@ Open:
 - The decap's capacitance, its leakage and the droop figure are estimates from the kit's typical transistor model and a charge-sharing estimate. No dynamic drop was analysed, because no tool here computes it.
 - R15's `VDD` drop of 0.40% is twice R12's 0.19% on the same grid, with the same feed points and nearly the same power in the region of its worst point. The solver shows steps of up to 3 mV between nodes a few micrometres apart on single Metal1 rails, 69 of them against 9 in R12, next to decap cells. The cause was not resolved, and the figure stands as sign-off's (`runs/r15_decap_and_spares.rst`).
 - The ECO session reads the write-data paths of `u_record_engine.u_ram_hi` about 0.4 ns worse than a session with the slow corner alone, in R12 as in R15, and repairs them by resizing. The cause of that difference was not traced (`runs/r15_decap_and_spares.rst`).
+- No single uninterrupted `make signoff` of the release-1.1 commit has been run from a clean checkout, as R12 was for 1.0. R15 started from a clean checkout of 0a45448, its final stage was made again after the fill fix ca2f1f5, and its views were renewed before the sign-off runs (`runs/release_1.1.rst`).
+- The worst hold at the fast corner, +0.018 ns on a `clk` to `axil_clk` crossing, is 4 ps below R11's. No spare or decap cell is on the path, and the difference was not traced further.
 - Mutant 30 (bit 27 of `PEAK_COUNT`) survives sign-off's draw, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter. The directed test `make carry-test` presets the counter from the testbench and checks the carry, and it fails on a copy of the RTL with that mutant. Sign-off's mutant check simulates a flattened copy of the design, where the preset cannot build, so the test stands beside the check and not in it (specification, Verification).
 - Mutants 0 (bit 4 of the first root in the comparison of two merging roots) and 22 (no reset on the first pass's `centre_words`) survive sign-off's draw, and neither has shown a difference at the ports. The directed unit tests `make root-merge-test` and `make centre-reset-test` check the surviving root of a merge and the first pass's cleared output after a core reset, on the RTL with Icarus. Each fails on a copy of the RTL with its mutant (`make root-merge-test-fault`, `make centre-reset-test-fault`). Neither mutant is proven equivalent at the block's ports (specification, Verification).
 
@@ -58,7 +60,7 @@ Open:
 | Release | Commit | How |
 |---|---|---|
 | 1.0 | 0549e67 | `git checkout 0549e67`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/`. R12 built it so in 2 h 54 min. |
-| 1.1 | @COMMIT11@ | `git checkout release-1.1`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/` (see `runs/release_1.1.rst`) |
+| 1.1 | tag `release-1.1` | `git checkout release-1.1`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/` (see `runs/release_1.1.rst`) |
 
 ## Building, checking and taking the views
 
