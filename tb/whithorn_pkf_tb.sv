@@ -1176,7 +1176,7 @@ module whithorn_pkf_tb;
             op = word[63:60];
 
             // the stream stops for one cycle before any command that pauses it
-            if (s_axis_tvalid && !(op inside {OP_PIXEL, OP_IDLE, OP_TREADY, OP_AXIL_RESET, OP_CORE_RESET}))
+            if (s_axis_tvalid && op != OP_PIXEL && op != OP_IDLE && op != OP_TREADY && op != OP_AXIL_RESET && op != OP_CORE_RESET)
                 drive(1'b0, 16'h0);
 
             case (op)

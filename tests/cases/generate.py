@@ -880,8 +880,40 @@ def status():
     return run
 
 
+def flush_comb(last_column):
+    image = dark()
+    image[10, :last_column + 1] = SATURATED | 1
+    image[11:13, :last_column + 1:4] = SATURATED | 1
+    image[12, 2:last_column:4] = SATURATED | 1
+    return image
+
+
+# row 12 alternates the comb's root with a new one-pixel peak at every second
+# pixel, so flushes arrive every two cycles and every second one goes to the comb
+def flush_pairs():
+    run = Run("flush_pairs", 13)
+    run.frame(flush_comb(44))
+    run.frame(dark())
+    run.frame(dark())
+    run.idle(DRAIN)
+    run.counters()
+    run.end()
+    return run
+
+
+def flush_pairs_long():
+    run = Run("flush_pairs_long", 14)
+    run.frame(flush_comb(200))
+    run.frame(dark())
+    run.frame(dark())
+    run.idle(DRAIN)
+    run.counters()
+    run.end()
+    return run
+
+
 RUNS = [workload, gaps, reset_core, reset_axil, registers, backpressure,
-        overflow, framing, merges, pixels, thresholds, status]
+        overflow, framing, merges, pixels, thresholds, status, flush_pairs, flush_pairs_long]
 
 
 def main():
