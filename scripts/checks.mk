@@ -1,4 +1,7 @@
 CHECKS_OUT := build/checks
+# the scripts' own build folders, and the design description of the RTL that the reset check reads
+RESET_DESIGN ?= design.json
+export CHECKS_OUT RESET_DESIGN
 CHECKS_DESIGN := build/whithorn_pkf
 
 # netlists for the reset check, and the database and chain report for the scan check
@@ -16,7 +19,7 @@ OPENROAD_LOG_FILTER := awk '/^Targets at/ { shown = 1 } shown || /^TARGETS FAIL|
 
 .PHONY: checks checks-fault reset-check reset-check-fault scan-check scan-check-fault targets-report targets-report-fault \
     carry-test carry-test-fault root-merge-test root-merge-test-fault centre-reset-test centre-reset-test-fault \
-    base-report
+    base-report flush-case-1.1 flush-case-1.1-long flush-case record-engine-test-1.1 record-engine-test
 
 # cell counts by kind and the spare clusters' reach, for the run records
 BASE_ODB ?= $(CHECKS_DESIGN)/final.odb
@@ -143,3 +146,23 @@ targets-report-fault:
 	    && grep -q '^en loads .*FAIL$$' $(CHECKS_OUT)/targets/fault_enable.log \
 	    && grep -q '^en setup .*no \(constrained \)\?path end.*FAIL$$' $(CHECKS_OUT)/targets/fault_enable.log \
 	    && echo "the targets report finds the enable register cut from its net"
+
+# the flush-queue erratum of releases 1.0 and 1.1, which must still show on
+# their RTL, and the same cases on the patched RTL of release 1.2
+flush-case-1.1:
+	scripts/flush_case_test.sh --expect-fail flush_pairs rtl
+
+flush-case-1.1-long:
+	scripts/flush_case_test.sh --expect-fail flush_pairs_long rtl
+
+flush-case: eco-rtl
+	scripts/flush_case_test.sh flush_pairs build/eco/rtl
+	scripts/flush_case_test.sh flush_pairs_long build/eco/rtl
+
+# the record engine alone under the labeler's flush streams: release 1.1
+# must overflow its flush queue, the patched engine must not
+record-engine-test-1.1:
+	scripts/record_engine_test.sh rtl --expect-fail
+
+record-engine-test: eco-rtl
+	scripts/record_engine_test.sh build/eco/rtl

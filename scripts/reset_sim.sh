@@ -31,7 +31,7 @@ done
 # Every flip-flop gets 100 ps from clock to Q in a derived copy of the cell
 # models. With zero delay, a flop behind a clock gate or clock buffer can
 # see the new Q of its driver in the same time step and lose a bit.
-models=build/checks/models
+models=${CHECKS_OUT:-build/checks}/models
 mkdir -p $models
 flop_lines=$(grep -c '^\s*ihp_dff[a-z0-9_]* (int_fwire_IQ,' "$cells/sg13g2_stdcell.v" || true)
 sed -E 's/^(\s*)(ihp_dff[a-z0-9_]*) \(int_fwire_IQ,/\1\2 #0.1 (int_fwire_IQ,/' \
@@ -42,7 +42,7 @@ delayed_lines=$(grep -c '^\s*ihp_dff[a-z0-9_]* #0.1 (int_fwire_IQ,' $models/sg13
 mv $models/sg13g2_stdcell_q.v.$$ $models/sg13g2_stdcell_q.v
 
 rtl_files() {
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+    python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("RESET_DESIGN", "design.json")))["files"]))'
 }
 
 # design under test
@@ -50,7 +50,7 @@ case "$1" in
     rtl)
         name=rtl
         mapfile -t design < <(rtl_files)
-        label="the RTL"
+        label="the RTL of ${RESET_DESIGN:-design.json}"
         ;;
     --fault)
         # the queue count of the peak queue loses its reset in a copy of the RTL
@@ -78,7 +78,7 @@ case "$1" in
         ;;
 esac
 
-run=build/checks/reset/$name
+run=${CHECKS_OUT:-build/checks}/reset/$name
 mkdir -p $run
 
 # build, without the notes on the models' specify blocks that Icarus skips

@@ -24,7 +24,7 @@ done
 name=$(basename "$source_file")
 name=${name%.*}
 [ -z "$fault" ] || name=fault
-run=build/checks/scan/$name
+run=${CHECKS_OUT:-build/checks}/scan/$name
 mkdir -p $run
 rm -f $run/sim $run/sim.log $run/build.log $run/scan_chains.vh $run/fault.v
 start=$(date +%s)
@@ -126,7 +126,7 @@ kit_models=(
 for model in "$cells/sg13g2_stdcell.v" "${kit_models[@]}"; do
     [ -f "$model" ] || fail "$model is missing"
 done
-models=build/checks/models
+models=${CHECKS_OUT:-build/checks}/models
 mkdir -p $models
 flop_lines=$(grep -c '^\s*ihp_dff[a-z0-9_]* (int_fwire_IQ,' "$cells/sg13g2_stdcell.v" || true)
 sed -E 's/^(\s*)(ihp_dff[a-z0-9_]*) \(int_fwire_IQ,/\1\2 #0.1 (int_fwire_IQ,/' \

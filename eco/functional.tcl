@@ -1,0 +1,435 @@
+source flow/open.tcl
+read_db $::env(ECO_BASE)
+set ::clock_tree_built 1
+read_constraints
+read_wire_models
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $route_layers -clock $clock_route_layers
+set route_arguments [list -verbose 1]
+
+# names as the database keeps them, with escaped bus indices
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [db_name $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: instance $name not found"
+    }
+    return $inst
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_[string tolower $pin]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# nets whose pins change lose their wires before routing, as an old wire
+# still reaches a pin that another net now owns
+set touched {}
+proc touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::touched [$net getName] 1
+    }
+}
+
+set new_cells {}
+set ties 0
+proc source_net {source} {
+    lassign $source kind name pin
+    switch $kind {
+        db {
+            if {$name eq "port"} {
+                return [[$::block findBTerm $pin] getNet]
+            }
+            return [output_net [find_inst $name] $pin]
+        }
+        new {
+            return [output_net [find_inst $name] $pin]
+        }
+        const {
+            set master [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+            set tie [odb::dbInst_create $::block [[ord::get_db] findMaster $master] eco_tie_$::ties]
+            incr ::ties
+            lappend ::new_cells $tie
+            return [output_net $tie [expr {$name ? "L_HI" : "L_LO"}]]
+        }
+    }
+    error "eco: unknown source $source"
+}
+
+proc eco_register {name master anchor} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] [db_name $name]]
+    if {[llength $anchor] == 2} {
+        $inst setLocation {*}$anchor
+    }
+    lappend ::new_cells $inst
+    lappend ::new_registers $inst
+    # the register's output takes the register's name, as synthesis gives it
+    set net [odb::dbNet_create $::block [db_name [regsub {_reg$} $name ""]]]
+    [$inst findITerm Q] connect $net
+}
+proc eco_cell {name master origin} {
+    lappend ::new_cells [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+}
+set reconnected 0
+proc eco_connect {name pin source} {
+    set iterm [[find_inst $name] findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        touch [$iterm getNet]
+        $iterm disconnect
+        incr ::reconnected
+    }
+    set net [source_net $source]
+    touch $net
+    $iterm connect $net
+}
+set attachments {}
+proc eco_attach {name pin candidates} {
+    lappend ::attachments [list [find_inst $name] $pin $candidates]
+}
+
+set new_registers {}
+set loads_before {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set loads_before [[$iterm getNet] getName] 1
+        }
+    }
+}
+
+proc masters {} {
+    set result {}
+    foreach inst [$::block getInsts] {
+        dict set result [$inst getName] [[$inst getMaster] getName]
+    }
+    return $result
+}
+set masters_before [masters]
+global_route -start_incremental
+source $::env(ECO_EDITS)
+puts "eco: [llength $new_cells] cells and registers added, $reconnected inputs reconnected"
+
+# Gates whose outputs lost every load are removed, repeatedly. Cells that
+# had no load before (spares, the tree's dummy loads) are left alone.
+proc sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr count
+        }
+    }
+    return [expr {$count + [llength [$net getBTerms]]}]
+}
+set removed {}
+while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isDoNotTouch]} continue
+        set outputs [lmap iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set iterm
+        }]
+        if {![llength $outputs]} continue
+        set live 0
+        foreach iterm $outputs {
+            set net [$iterm getNet]
+            if {![dict exists $loads_before [$net getName]] || [sinks $net]} {
+                set live 1
+            }
+        }
+        if {!$live && [$master getName] ne "sg13g2_slgcp_1" && ![string match *dfrbp* [$master getName]]} {
+            lappend dead $inst
+        }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            } elseif {[$iterm isInputSignal]} {
+                touch [$iterm getNet]
+            }
+        }
+        lappend removed "[$inst getName] [[$inst getMaster] getName]"
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                    lappend removed "[[$iterm getInst] getName] sg13g2_antennanp"
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+            }
+            dict unset ::touched [$net getName]
+            odb::dbNet_destroy $net
+        }
+    }
+}
+puts "eco: [llength $removed] dead cells removed"
+set report [open $out/reports/eco_cells.txt w]
+foreach line $removed {
+    puts $report "removed $line"
+}
+foreach inst $new_cells {
+    puts $report "added [$inst getName] [[$inst getMaster] getName]"
+}
+close $report
+
+# New cells start at the centre of what they connect to, new cells
+# included, and the legaliser moves them to free sites.
+proc neighbours {inst} {
+    set result {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > 24} continue
+        foreach other $pins {
+            if {[$other getInst] ne $inst} {
+                lappend result [$other getInst]
+            }
+        }
+    }
+    return $result
+}
+proc tcl::mathfunc::avg {args} {
+    return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
+}
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        dict set placed $inst [$inst getLocation]
+    }
+}
+set floating [lmap inst $new_cells {
+    if {[dict exists $placed $inst]} continue
+    set inst
+}]
+for {set pass 0} {$pass < 12} {incr pass} {
+    foreach inst $floating {
+        set xs {}
+        set ys {}
+        foreach other [neighbours $inst] {
+            if {[dict exists $placed $other]} {
+                lassign [dict get $placed $other] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs]} {
+            dict set placed $inst [list [expr {round([tcl::mathfunc::avg {*}$xs])}] [expr {round([tcl::mathfunc::avg {*}$ys])}]]
+        }
+    }
+}
+foreach inst $new_cells {
+    if {![dict exists $placed $inst]} {
+        error "eco: no place found for [$inst getName]"
+    }
+    $inst setLocation {*}[dict get $placed $inst]
+    $inst setPlacementStatus PLACED
+}
+
+# Clock and reset of each new register: the nearest net of its tree that
+# feeds sinks only and has room under the fanout limit of 8.
+proc leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+foreach attachment $attachments {
+    lassign $attachment inst pin candidates
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach {name output} $candidates {
+        if {$name eq "port"} continue
+        set driver [find_inst $name]
+        set net [[$driver findITerm $output] getNet]
+        if {$net eq "NULL" || [sinks $net] >= 8} continue
+        if {$pin eq "CLK" && ![leaf $net]} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no net with room for [$inst getName]/$pin"
+    }
+    [$inst findITerm $pin] connect $best
+    touch $best
+    puts "eco: [$inst getName]/$pin on [$best getName], [expr {$best_distance / $dbu}] um from its driver"
+}
+
+# Each new register goes into a scan chain just ahead of the nearest
+# register of the record engine, and takes that register's scan enable.
+set taken {}
+set chained {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_record_engine.* $name] && [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && $inst ni $new_registers} {
+        lappend chained $inst
+    }
+}
+foreach inst $new_registers {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach other $chained {
+        if {[dict exists $taken $other]} continue
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    dict set taken $best 1
+    set scan_in [[$best findITerm SCD] getNet]
+    [$best findITerm SCD] disconnect
+    [$best findITerm SCD] connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCD] connect $scan_in
+    [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+    touch $scan_in
+    touch [[$best findITerm SCE] getNet]
+}
+puts "eco: [llength $new_registers] registers put into the scan chains"
+global_connect
+check_supplies
+
+# Only new cells move. The fill of the final stage gives way and is put
+# back once the layout is routed.
+set fill {}
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        lappend fill $inst
+    }
+}
+foreach inst $fill {
+    odb::dbInst_destroy $inst
+}
+puts "eco: [llength $fill] fill cells taken out"
+
+proc legalise {masters} {
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+legalise $masters_before
+if {[info exists ::env(ECO_PLACE_ONLY)]} {
+    write_db $out/eco_placed.odb
+    exit
+}
+
+proc route {} {
+    set cleared 0
+    dict for {name -} $::touched {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: wires of $cleared changed nets taken up"
+    set ::touched {}
+    global_route -end_incremental
+    detailed_route {*}$::route_arguments -output_drc $::reports/eco_drc.rpt
+    set rounds 0
+    while {[check_antennas -report_file $::reports/eco_antennas.rpt] && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -iterations 5
+        detailed_route {*}$::route_arguments -output_drc $::reports/eco_drc.rpt
+        incr rounds
+    }
+}
+route
+write_db $out/eco_routed.odb
+
+# timing repair on the extracted wires, every corner loaded
+proc extract_corners {} {
+    global out rc_scale extraction_rules
+    extract_parasitics -ext_model_file $extraction_rules
+    set applied {1.0 1.0}
+    foreach at $::env(CORNERS) {
+        lassign [dict get $rc_scale $at] resistance capacitance
+        adjust_rc -res_factor [expr {$resistance / [lindex $applied 0]}] \
+            -cc_factor [expr {$capacitance / [lindex $applied 1]}] -gndc_factor [expr {$capacitance / [lindex $applied 1]}]
+        set applied [list $resistance $capacitance]
+        write_spef $out/eco_$at.spef
+    }
+    foreach at $::env(CORNERS) {
+        read_spef -corner $at $out/eco_$at.spef
+    }
+}
+define_process_corner -ext_model_index 0 X
+extract_corners
+report_worst_slack -max
+report_worst_slack -min
+
+# pins and places of every net, to find the nets that repair touches
+proc net_pins {} {
+    set result {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation]"
+        }
+        dict set result [$net getName] [lsort $pins]
+    }
+    return $result
+}
+set before [llength [$block getInsts]]
+set masters_repair [masters]
+set pins_repair [net_pins]
+global_route -start_incremental
+set_dont_use $flow_dont_use
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+legalise $masters_repair
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_repair $name] || [dict get $pins_repair $name] ne $pins} {
+        touch [$block findNet $name]
+    }
+}
+route
+puts "eco: repair added [expr {[llength [$block getInsts]] - $before}] cells"
+
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_supplies
+check_placement -verbose
+
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/final.v
+source flow/scan_report.tcl

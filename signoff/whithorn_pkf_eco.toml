@@ -1,0 +1,107 @@
+include = ["signoff/whithorn_pkf_eco.limits.toml", "signoff/whithorn_pkf.power.toml"]
+design = "eco/design.json"
+patience = 4
+related_clocks = [["clk", "axil_clk"]]
+
+# the ECO's output folder and the release 1.1 database that it starts from
+[vars]
+build = "build/whithorn_pkf_eco"
+base = "build/whithorn_pkf"
+
+[files]
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
+
+[frozen]
+start = "$base/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_record_engine.older_*", "u_record_engine.issue_older_reg", "u_record_engine.update_older_reg", "u_record_engine.use_older_*"]
+reason = "The final stage's fill gives way where the patch's cells are placed and is put back afterwards, and the patch's 132 registers join existing leaves of the clock tree."
+
+[[mode]]
+name = "func"
+sdc = ["constraints/whithorn_pkf.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/whithorn_pkf.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset pin is taken through its own two-stage synchronizer, whose output asserts and releases the domain"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access is answered OKAY, since unmapped addresses read as zero and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axis_tdata[14]", "s_axis_tdata[15]"]
+reason = "registers are whole 32-bit words with at most 12 bits written, and input bits 15:14 are reserved"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# the erratum's cases, on the whole block
+[[extra_bench]]
+top = "whithorn_pkf_tb"
+files = ["tb/whithorn_pkf_tb.sv"]
+plusargs = ["+test=flush_pairs", "+test=flush_pairs_long"]
+
+# scan ports, and the functional ports while shifting
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "scan_shift"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "scan_shift"]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["scan_shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "m_peak_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 7.3]
+output_ns = [0.0, 7.3]
+
+[[rebuilt]]
+committed = "views/whithorn_pkf.lef"
+built = "$build/views/whithorn_pkf.lef"
+
+[[rebuilt]]
+committed = "views/eco/whithorn_pkf_slow_1p08V_125C.lib"
+built = "$build/views/whithorn_pkf_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/eco/whithorn_pkf_fast_1p32V_m40C.lib"
+built = "$build/views/whithorn_pkf_fast_1p32V_m40C.lib"
