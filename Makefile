@@ -46,7 +46,7 @@ floorplan-check-fault: place
 
 # what CI runs on every landing
 test: function carry-test carry-test-fault root-merge-test root-merge-test-fault centre-reset-test centre-reset-test-fault \
-    flush-case-1.1 record-engine-test-1.1 record-engine-test eco-function \
+    flush-case-1.1 record-engine-test-1.1 record-engine-test record-engine-proof-1.1 record-engine-proof eco-function \
     place early floorplan-check floorplan-check-fault
 
 ci: test

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step, covering area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans and the design's own hazards, and its budgets were recomputed. Only faults that a case could show are listed, each with its failing case. The plan was fixed as shown, and the last column names the test or run that covers the fix. DR-23 to DR-27 come from a second review of the plan after the trial netlist, in which each case was also run on the design as it then stood. Bench runs are the ``+test=`` runs of ``tb/whithorn_pkf_tb.sv``.
+The plan was reviewed before design work against the requirements alone. Concrete cases were worked through it step by step, covering area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans and the design's own hazards, and its budgets were recomputed. Only faults that a case could show are listed, each with its failing case. The plan was fixed as shown, and the last column names the test or run that covers the fix. DR-23 to DR-27 come from a second review of the plan after the trial netlist, in which each case was also run on the design as it then stood. DR-28 is the flush-queue overflow of releases 1.0 and 1.1, and DR-29 to DR-36 come from a review of its fix for release 1.2, made from the requirements and the fix's plan before the patch was written, in which each case was worked cycle by cycle and run on an implementation of the plan. Bench runs are the ``+test=`` runs of ``tb/whithorn_pkf_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,48 @@ The plan was reviewed before design work against the requirements alone. Concret
      - Medium
      - Registers that drive output ports, the counters and status flags that the register file reads, and the configuration registers that the core reads are reset through their data inputs on the ungated clock, so their reset is an ordinary timed path.
      - Runs ``reset_core`` and ``reset_axil`` (outputs hold through the second edge and clear at the third), and sign-off timing of the paths from the synchronizers to those registers.
+   * - DR-28
+     - In a row whose runs alternate between one peak and others on every second pixel (a comb whose teeth stand between one-pixel peaks), every second flush is of a record whose write-back started four cycles earlier behind another flush. Release 1.1 holds that flush for one cycle, so two flushes take five cycles while they arrive every four. The queue of four is written with no full check, entries are overwritten, and peaks leave with wrong sums or with the contents of stale records. DR-8's bound did not hold, and no run reached the case.
+     - High
+     - The flush forwards instead of waiting. A second pair of sum registers holds the sums of the flush before the last, and every flush starts in the first free slot. The queue bound is proved under the labeler's arrival rule.
+     - Runs ``flush_pairs`` and ``flush_pairs_long`` (extra bench of the ECO configuration), which fail on release 1.1 (``make flush-case-1.1``, R16). The unit bench ``make record-engine-test`` (``make record-engine-test-1.1`` must fail), and the proof ``make record-engine-proof``.
+   * - DR-29
+     - The plan gave no operand selects. With release 1.1's word-1 memory select, which is the complement of the forward flag, a flush that takes the older sums also adds stale read data, and with the forward flag widened it takes both sum registers at once. Both variants wrote wrong words in the alternating case.
+     - Medium
+     - Exactly one source for each word: the memory, the last flush's sums or the older sums, selected as the specification gives. An emission in the slot between two flushes of one record needs no term of its own, since the last flush's sums are then still in place.
+     - An assertion in ``pkf_record_engine`` that at most one source is selected, in every RTL run. Runs ``flush_pairs`` and ``flush_pairs_long``.
+   * - DR-30
+     - A flush of one record four cycles after the last one with no flush in between occurs at block level only across a row end. A select that takes the older sums whenever the flush is four cycles behind passes both comb cases.
+     - Medium
+     - None in the design. A block case takes that branch.
+     - Run ``flush_row_end``, which fails with that select planted.
+   * - DR-31
+     - The arrival rule that sizes the queue was stated but not derived, and nothing checked it. Besides a row end, a frame cut by an early start of frame also gives three flushes in three cycles.
+     - Medium
+     - The specification derives the rule, and an assertion counts the excess of flushes over one every second cycle in every RTL run. The review's searches gave at most (*n* + 3)/2 flushes in *n* cycles, but a bounded check of the labeler then found a stream with one more, a frame cut right after a merge, 20 pixels after a row-end triple. The rule is therefore (*n* + 4)/2, under which the queue holds at most three entries.
+     - The assertion in ``pkf_record_engine``, and runs ``flush_triple_row_end`` and ``flush_triple_cut``.
+   * - DR-32
+     - A proof that reaches the queue count by a hierarchical name passed for every bound, because the name was read as a new undriven wire.
+     - Medium
+     - The proof reads the engine through ports, and control runs must fail: release 1.1's engine, and the fixed engine under a loosened arrival rule.
+     - ``make record-engine-proof`` and ``make record-engine-proof-1.1``.
+   * - DR-33
+     - The stored operand feeds the first record adder stage, the block's most repaired setup path, and the plan widened its AND-OR from three terms to five. The new registers are 128 direct flop-to-flop paths, which with clock gates of their own would launch and capture on different gated clocks.
+     - Medium
+     - The older sum registers share the clock gates of the last flush's sum registers, which have the same enables, and hang on the same leaves.
+     - Sign-off timing of the ECO at every corner, compared with R15 in the ECO's run record.
+   * - DR-34
+     - The fix needs 132 flops and several hundred gates in the record channel, against two spare flops in each of 70 clusters, so it cannot be made in metal.
+     - Medium
+     - A base-layer ECO on release 1.1's database: the changed registers' cones are copied in, dead gates removed, new cells placed on the final stage's fill, clock, reset and scan connected, routed and repaired, with outline, pins and LEF kept.
+     - The ECO's sign-off configuration with its ``[frozen]`` table, the scan shift and reset checks on the ECO's netlist and database.
+   * - DR-35
+     - The plan did not give the reset and scan of the new flops.
+     - Low
+     - Every new flop takes the core reset through its clear pin, as the record engine's others do, and joins a ``clk`` chain.
+     - The four-state reset check on the patched RTL, the resynthesized and the final netlist, and the scan shift check on the ECO's database.
+   * - DR-36
+     - The specification, the interface description and this table still described the wait and a queue that never overflows.
+     - Low
+     - Both documents describe the forwarding and the erratum. *W* is kept, and its five cycles for each strong pixel now hold one cycle of margin.
+     - The documents of release 1.2.

@@ -167,7 +167,7 @@ A peak leaves as two beats. The second beat has ``m_peak_tlast`` high. A peak's 
    * - 63
      - Zero
 
-The photon count of a saturated pixel is its bits 11:0 as received. All sums are exact for any peak of one frame. The centroid is the column sum or row sum divided by the intensity, which is left to the receiver.
+The photon count of a saturated pixel is its bits 11:0 as received. All sums are exact for any peak of one frame (not in releases 1.0 and 1.1, see the erratum below). The centroid is the column sum or row sum divided by the intensity, which is left to the receiver.
 
 The block holds up to eight peaks waiting to be sent. A peak that closes while eight are waiting is dropped. It increments ``DROP_COUNT`` and sets ``STATUS.DROP``. ``PEAK_COUNT`` increments in the cycle after the second beat of a peak is taken. While ``CONTROL.PEAK_ENABLE`` was low at the start of the peak's frame, its peaks are discarded without being counted.
 
@@ -182,9 +182,18 @@ A peak closes at a row end, made by the pixel in column 0 after the first row th
 
 cycles in which ``m_peak_tready`` is high, unless the peak is dropped. *S* is the number of strong pixels and *R* the number of pixels in column 0 (a pixel with ``m_axis_tuser`` high or after one with ``m_axis_tlast`` high) among the output pixels from pixel *j* to the last one driven before the second beat is taken. With ``m_peak_tready`` held high no peak is dropped, because the link sends a peak every two cycles and the record engine needs at least two cycles for each peak.
 
-*W* follows from the record engine. Each label's record is read in one slot of two cycles on the record port, and each flush takes one slot ahead of any read, with at most one cycle more when it waits behind an earlier flush of the same record. When the peak closes, at most 64 labels are in use, and reading all of them takes 128 cycles. The record engine reads the waiting root with the smallest label first, so a peak that closes later can be sent first. Any further label that such a peak holds was taken after the row end, at most one for each strong pixel. A strong pixel therefore adds at most one read and one flush (5 cycles). A row end adds one flush and holds the reads until every flush queued up to it has been written (8 cycles). The remaining 64 cycles cover the three cycles to the first read, a slot in progress, up to seven flushes queued before the row end, ten cycles from the last read to the second beat, and up to seven peaks ahead in the queue.
+*W* follows from the record engine. Each label's record is read in one slot of two cycles on the record port, and each flush takes one slot ahead of any read. When the peak closes, at most 64 labels are in use, and reading all of them takes 128 cycles. The record engine reads the waiting root with the smallest label first, so a peak that closes later can be sent first. Any further label that such a peak holds was taken after the row end, at most one for each strong pixel. A strong pixel therefore adds at most one read and one flush (4 cycles, counted as 5, the figure of releases 1.0 and 1.1, whose flushes could wait one cycle more). A row end adds one flush and holds the reads until every flush queued up to it has been written (8 cycles). The remaining 64 cycles cover the three cycles to the first read, a slot in progress, up to seven flushes queued before the row end, ten cycles from the last read to the second beat, and up to seven peaks ahead in the queue.
 
 Where about one pixel in five is strong over a long stretch, *W* grows as fast as time and limits nothing. This is the case under a sustained worst pattern, such as 64 one-pixel vertical stripes (328 cycles of *W* for each row of 256 pixels), where flushes can take every slot of the record port while the pattern lasts and closed peaks wait.
+
+Erratum of releases 1.0 and 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Releases 1.0 and 1.1 can send wrong sums on a legal pixel stream and report nothing. Release 1.2 corrects this with the same ports, timing and views, apart from the Liberty timing of its outputs.
+
+The fault needs runs of one peak that alternate with runs of other peaks in one row, with a run starting on every second enabled pixel. An example is a row whose strong pixels stand in every second column and belong alternately to one large peak and to single-pixel peaks (a comb whose teeth reach down between isolated pixels). Each such pair of runs costs the record engine one cycle more than the input gives, so the backlog grows by one entry every four enabled cycles while the pattern lasts. With full-rate input a pattern of about ten pairs in one row is enough, while pixel gaps give the engine the cycles it lacks. Streams whose strong pixels form compact spots, separated by more than two columns within a row, do not show the fault.
+
+Once the backlog passes four entries, run sums are lost or applied twice. The intensity, pixel count, column sum and row sum of the peaks involved can be too low or too high, and a peak whose first run is lost is sent with the fields that its label's record held from an earlier peak, frame number and flags included. The number of peaks sent, ``PEAK_COUNT``, ``DROP_COUNT`` and every ``STATUS`` bit are unaffected, so the fault cannot be seen from the registers.
 
 Register interface
 ------------------

@@ -227,7 +227,9 @@ Each label owns a 128-bit record at addresses 2*L* and 2*L* + 1 of the two 256x3
 
 When a peak closes, the records of every allocated label whose entry is the closed root and whose record is valid are read and summed, using the port-A cycles that flushes leave free, and the sum goes to the peak queue. Emission of a closed root starts only after every flush queued up to the row end that closed it, the run accumulator's flush at that row end included, has written its record. Without that order, a peak whose last strong pixel is the last pixel of a frame would be read before its only record is valid, and an older root could be read between a flush's read and its write. The record engine and the peak queue run on every clock, independent of ``en``.
 
-A pixel causes at most one flush. Flushes average at most one every second enabled cycle, but two can come in consecutive pixels (a root change or a row end followed by a merge). They wait in a queue of four entries, which never overflows, and always take priority over emission. A flush of a record whose previous write-back started four cycles earlier, behind another flush, waits one cycle instead of forwarding. An assertion checks the queue in every simulation. Under a sustained worst pattern, such as 64 one-pixel vertical stripes, flushes take every port cycle, so closed peaks wait, labels return late, and the open-peak limit is what gives.
+A pixel causes at most one flush, at a row end or at a labeled pixel whose root is not the run's. A pixel whose west neighbour is labeled starts from that neighbour's root, so it can change the run only by a merge with a smaller north-east root, and the pixel after a merge never flushes, because its north-east neighbour is then empty or in the same component. Within a row, flushes therefore come at most on every second pixel, with one more where a pixel with no labeled west neighbour is followed by a merge. A row end can add one more, so three flushes can come in three consecutive enabled cycles (a one-pixel peak at column 255, the row end and a merge at column 1). A start of frame that cuts a frame short can put a row end right after a merge, and the new frame's first row holds no merges. Since rows are 256 pixels long, at most (*n* + 4)/2 flushes arrive in any *n* consecutive cycles. This arrival rule rests on the argument above and on a bounded model check of the labeler (below), and an assertion checks it in every RTL run. Flushes wait in a queue of four entries and always take priority over emission. Every flush starts in the first free slot. A flush of a record that an earlier flush is still writing takes that flush's sums instead of reading the memory. When the earlier flush started two, three or four cycles before, its sums are taken from the registers that hold the last flush's sums. When it started four cycles before, behind a flush of another record, that flush has since replaced them, and a second pair of registers, which hold the sums of the flush before the last, supplies them. A flush five or more cycles behind reads the memory, which the earlier flush has written by then. Under the arrival rule the queue then never holds more than three entries, which is proved (see Verification). An assertion also checks the queue in every simulation.
+
+In releases 1.0 and 1.1 the flush four cycles behind waited one cycle instead of forwarding, so two flushes took five cycles. Where runs of one peak alternate with runs of others on every second pixel, flushes come every two cycles and every second one meets that wait, so the queue gained one entry every four cycles. Nothing stopped it at four entries, and queued flushes were overwritten (the erratum in the interface description). Under a sustained worst pattern, such as 64 one-pixel vertical stripes, flushes take every port cycle, so closed peaks wait, labels return late, and the open-peak limit is what gives.
 
 Peak queue
 ^^^^^^^^^^
@@ -515,6 +517,32 @@ In ``gaps`` a gap follows each pixel with probability 1/14, and its length is dr
 Assertions in the RTL check that no row-store macro port gets two requests in one cycle, that the flush queue never overflows, that every closed root has a record to read and that emission waits for the flushes of its row end. They are active in every RTL run and absent from netlists.
 
 The same runs are made on the synthesized and the final netlist by sign-off, from three random start states and from all ones, with scan held off. Sign-off also draws mutants of the RTL and measures line and branch coverage over all runs. A mutant in bit 27 of ``PEAK_COUNT`` survives sign-off's draw, because reaching that bit through the ports takes 2\ :sup:`27` peaks and a bench run may not reach inside the design. The directed test ``make carry-test`` (``tb/peak_count_carry_tb.sv``, Icarus) presets the counter to 0x07FF_FFFD from the testbench, sends six single-pixel peaks through the ports, and reads ``PEAK_COUNT`` over AXI4-Lite after each one, across the carry into bit 27 and through a clear. With bit 27 of the increment held at zero in a copy of the RTL (``make carry-test-fault``) it fails at the third peak. The test cannot join sign-off's mutant check as an extra bench, because that check simulates a flattened copy of the design in which the preset's hierarchical name no longer exists, and the bench then does not build. Two more mutants survive the draw. Neither has shown a difference at the block's ports, and neither has been proven equivalent there. Each is caught instead by a directed testbench of its own unit in Icarus. These benches stand beside sign-off's mutant check for the same reason as the carry test, since the flattened copy has no such units. The first mutant forces bit 4 of the first root high in the comparison of two merging roots, so that root 16 wins over root 1. The peak's sums do not depend on that choice, and the order in which peaks leave is free within the bound of the interface description. ``make root-merge-test`` (``tb/merge_root_tb.sv``) drives ``pkf_labeler`` with a pattern in which root 1 in the north-west meets root 16 in the north-east, and root 17 in the west meets root 15 in the north-east. Against the rule under Labeling (the smaller root wins, and every entry of the retired root is rewritten to the winner), it checks the label that each merging pixel's run is flushed to, the roots closed at every row end and the labels whose entry is each root. With the mutant planted in a copy of the RTL (``make root-merge-test-fault``), the first merge's run is flushed to label 16, root 16 closes in place of root 1, and root 1 holds no label. The second mutant removes the reset of ``centre_words``, a two-word shift register of pixel words in the first statistics pass. A core reset clears the pixel pipeline (interface description, Resets), and a column reaches the output of a pass as the flag of its middle pixel 12 enabled cycles after it is taken (Row store), so the first 11 outputs after a release can only be cleared words. ``make centre-reset-test`` (``tb/centre_reset_tb.sv``) resets ``pkf_window_stats`` twice in mid-traffic, once right after an accepted column and once in a gap, with the enable low during the reset as at the block. It takes a column in the first cycle after each release and checks that the first 11 outputs are zero and the later ones are the middle words of the new columns. With the mutant planted (``make centre-reset-test-fault``), the 7th and 8th enabled cycles after the release give two words of the pixels taken before the reset. At the block's ports these words are expected to stay hidden, because they stand for pixels before the first frame start, which are never used. This is reasoned from the RTL and not proven.
+
+The record engine of release 1.2 has a unit testbench and proofs of its own, beside the runs above. ``make record-engine-test`` (``tb/record_engine_tb.sv``, Icarus) drives ``pkf_record_engine`` with the real memory wrappers from a model of the labeler working on generated images, feeds the same pixels to the real ``pkf_labeler`` and fails on any difference in flushes, closures or matches, so every flush stream is one that the labeler produces. It checks every peak against the sum of its flushes, every written word, and a queue of at most four entries. The runs ``flush_pairs``, ``flush_pairs_long``, ``flush_row_end``, ``flush_triple_row_end`` and ``flush_triple_cut`` are extra runs of the block's testbench in the ECO's sign-off configuration. ``make flush-case-1.1`` and ``make record-engine-test-1.1`` must fail on release 1.1's RTL.
+
+``make record-engine-proof`` runs SymbiYosys on ``eco/formal/record_engine.sby``, with the engine's free inputs as ports of a harness, clock gates as enables and the memories replaced by a model of one tracked record with the wrappers' latency (free data for every other address). The results are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Task
+     - Property
+     - Result
+   * - ``queue_bound``
+     - At most three entries queued, and no flush written into a full queue, for every stream that keeps the arrival rule
+     - Proved by induction (k = 2). Release 1.1 fails at its 15th cycle.
+   * - ``record_order``
+     - Each flush of the tracked record adds exactly the words that the earlier flushes wrote (zero on a first flush), writes port B at its own address in its fourth and fifth cycles only, leaves the queue in order, and never reads an address on the edge that writes it
+     - Proved by induction (k = 5), on release 1.1 too
+   * - ``record_cover``
+     - The tracked record is fed at distances 2, 3, 4 with another flush between, 4 with an emission or an idle slot between, and 5 or more, and the queue reaches three
+     - All seven reached. On release 1.1 the two distance-4 cases are not reached.
+   * - ``flush_arrival``
+     - The labeler's flushes keep the arrival rule (16 labels, every cycle enabled, free frame starts at least 1,056 pixels apart)
+     - Bounded to 270 cycles from reset, not complete
+
+The proofs do not cover the sums formed from the operands, emission reads against flush writes, a reset in mid-traffic or scan. ``make record-engine-proof-1.1`` must find the counterexample on release 1.1.
 
 RTL freeze
 ----------

@@ -50,7 +50,7 @@
      end
  
 +    // The queue bound is proved for the labeler's arrival rule: over any window of n cycles, at
-+    // most (n + 3) / 2 flushes. The excess of flushes over one every second cycle is checked here.
++    // most (n + 4) / 2 flushes. The excess of flushes over one every second cycle is checked here.
 +    integer arrival_excess;
 +
 +    always @(posedge clk) begin
@@ -64,7 +64,7 @@
 +
 +    always @(posedge clk) begin
 +        if (rst_n)
-+            assert (arrival_excess <= 3)
++            assert (arrival_excess <= 4)
 +                else $error("record engine: flushes arrive faster than the labeler's rule allows");
 +    end
 +

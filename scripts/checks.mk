@@ -19,7 +19,7 @@ OPENROAD_LOG_FILTER := awk '/^Targets at/ { shown = 1 } shown || /^TARGETS FAIL|
 
 .PHONY: checks checks-fault reset-check reset-check-fault scan-check scan-check-fault targets-report targets-report-fault \
     carry-test carry-test-fault root-merge-test root-merge-test-fault centre-reset-test centre-reset-test-fault \
-    base-report flush-case-1.1 flush-case-1.1-long flush-case record-engine-test-1.1 record-engine-test
+    base-report flush-case-1.1 flush-case-1.1-long flush-case record-engine-test-1.1 record-engine-test record-engine-proof-1.1 record-engine-proof
 
 # cell counts by kind and the spare clusters' reach, for the run records
 BASE_ODB ?= $(CHECKS_DESIGN)/final.odb
@@ -166,3 +166,11 @@ record-engine-test-1.1:
 
 record-engine-test: eco-rtl
 	scripts/record_engine_test.sh build/eco/rtl
+
+# the record engine's queue bound and record order, proved with SymbiYosys,
+# and release 1.1, which must fail the queue bound with a counterexample
+record-engine-proof-1.1:
+	scripts/record_engine_proof.sh rtl --expect-fail
+
+record-engine-proof: eco-rtl
+	scripts/record_engine_proof.sh build/eco/rtl
