@@ -151,7 +151,7 @@ The plan was reviewed before design work against the requirements alone. Concret
      - In a row whose runs alternate between one peak and others on every second pixel (a comb whose teeth stand between one-pixel peaks), every second flush is of a record whose write-back started four cycles earlier behind another flush. Release 1.1 holds that flush for one cycle, so two flushes take five cycles while they arrive every four. The queue of four is written with no full check, entries are overwritten, and peaks leave with wrong sums or with the contents of stale records. DR-8's bound did not hold, and no run reached the case.
      - High
      - The flush forwards instead of waiting. A second pair of sum registers holds the sums of the flush before the last, and every flush starts in the first free slot. The queue bound is proved under the labeler's arrival rule.
-     - Runs ``flush_pairs`` and ``flush_pairs_long`` (extra bench of the ECO configuration), which fail on release 1.1 (``make flush-case-1.1``, R16). The unit bench ``make record-engine-test`` (``make record-engine-test-1.1`` must fail), and the proof ``make record-engine-proof``.
+     - Runs ``flush_pairs`` and ``flush_pairs_long``, part of ``merges_flush`` in the ECO configuration, which fail on release 1.1 (``make flush-case-1.1``, R16). The unit bench ``make record-engine-test`` (``make record-engine-test-1.1`` must fail), and the proof ``make record-engine-proof``.
    * - DR-29
      - The plan gave no operand selects. With release 1.1's word-1 memory select, which is the complement of the forward flag, a flush that takes the older sums also adds stale read data, and with the forward flag widened it takes both sum registers at once. Both variants wrote wrong words in the alternating case.
      - Medium

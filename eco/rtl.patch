@@ -63,8 +63,8 @@
 +    end
 +
 +    always @(posedge clk) begin
-+        if (rst_n)
-+            assert (arrival_excess <= 4)
++        if (rst_n && flush_valid)
++            assert (arrival_excess <= 3)
 +                else $error("record engine: flushes arrive faster than the labeler's rule allows");
 +    end
 +
@@ -150,8 +150,8 @@
      wire [63:0] flush_addend_second = {1'b0, update_flags, 8'd0, update_count, 8'd0, row_sum};
  
 +    always @(posedge clk) begin
-+        if (rst_n)
-+            assert (use_read + use_previous_first + use_previous_second + use_older_first + use_older_second <= 1)
++        if (rst_n && (use_read | use_previous_first | use_previous_second | use_older_first | use_older_second))
++            assert (use_read + use_previous_first + use_previous_second + use_older_first + use_older_second == 1)
 +                else $error("record engine: more than one source for a record word");
 +    end
 +

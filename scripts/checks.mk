@@ -156,8 +156,9 @@ flush-case-1.1-long:
 	scripts/flush_case_test.sh --expect-fail flush_pairs_long rtl
 
 flush-case: eco-rtl
-	scripts/flush_case_test.sh flush_pairs build/eco/rtl
-	scripts/flush_case_test.sh flush_pairs_long build/eco/rtl
+	@for name in flush_pairs flush_pairs_long flush_row_end flush_triple_row_end flush_triple_cut merges_flush; do \
+	    scripts/flush_case_test.sh $$name build/eco/rtl || exit 1; \
+	done
 
 # the record engine alone under the labeler's flush streams: release 1.1
 # must overflow its flush queue, the patched engine must not

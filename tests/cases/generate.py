@@ -638,8 +638,7 @@ def label_bands(rng):
     return canvas.image
 
 
-def merges():
-    run = Run("merges", 9)
+def merge_frames(run):
     canvas = Canvas(run.rng)
 
     canvas.u_shape(2, 4, 6, 6)
@@ -749,6 +748,10 @@ def merges():
     inside.line(7, 40, 7, 255)
     run.frame(inside.image, rows=16)
 
+
+def merges():
+    run = Run("merges", 9)
+    merge_frames(run)
     run.flush()
     run.idle(DRAIN)
     run.counters()
@@ -912,8 +915,114 @@ def flush_pairs_long():
     return run
 
 
+# the row end flushes row 9's run of the peak, and the new peak at column 4 flushes the
+# peak's next run four cycles later with no flush in between. that flush must take the
+# sums of the last write, not those of the write before it
+def flush_row_end_image():
+    image = dark()
+    image[8, :] = SATURATED | 1
+    image[9, :2] = SATURATED | 1
+    image[9, 7:] = SATURATED | 1
+    image[10, :2] = SATURATED | 1
+    image[10, 4] = SATURATED | 1
+    return image
+
+
+def flush_row_end():
+    run = Run("flush_row_end", 15)
+    run.frame(flush_row_end_image())
+    run.frame(dark())
+    run.frame(dark())
+    run.idle(DRAIN)
+    run.counters()
+    run.end()
+    return run
+
+
+# each stripe starts a row above the stripe west of it and holds the smaller label, so row 22
+# changes root at every odd column. the last one-pixel peak of row 21, the row end and the
+# merge at column 1 flush in three consecutive cycles
+def flush_stairs():
+    image = dark()
+    for column in range(0, 43, 2):
+        image[21 - column // 2:22, column] = SATURATED | 1
+    image[21, 215::2] = SATURATED | 1
+    image[22, :42] = SATURATED | 1
+    return image
+
+
+def flush_triple_row_end():
+    run = Run("flush_triple_row_end", 16)
+    run.frame(flush_stairs())
+    run.frame(dark())
+    run.frame(dark())
+    run.idle(DRAIN)
+    run.counters()
+    run.end()
+    return run
+
+
+# the cut frame ends on row 4, column 32, which merges the one-pixel peak at column 31 into
+# the older line at column 33. the start of frame 1,057 pixels after the first one is
+# accepted, and its first pixel flushes the merged run in the next cycle
+def flush_cut():
+    image = dark()
+    image[1:4, 33] = SATURATED | 1
+    image[4, 1:32:2] = SATURATED | 1
+    image[4, 32] = SATURATED | 1
+    return image
+
+
+# one-pixel peaks keep a flush every second cycle after the cut
+def flush_after_cut():
+    image = dark()
+    image[0, 0:41:2] = SATURATED | 1
+    return image
+
+
+def flush_triple_cut():
+    run = Run("flush_triple_cut", 17)
+    run.pixels(flush_cut(), (0, 0), (4, 33))
+    run.frame(flush_after_cut())
+    run.frame(dark())
+    run.frame(dark())
+    run.idle(DRAIN)
+    run.counters()
+    run.end()
+    return run
+
+
+# the merges run, then each flush case from a core reset, which returns the label pool to
+# the order of a fresh start. every peak of a flush case has closed by row 24, so its frame
+# is cut at row 32 to keep the run within the bench's stimulus memory
+def merges_flush():
+    run = Run("merges_flush", 9)
+    merge_frames(run)
+    run.flush()
+    run.idle(DRAIN)
+    run.counters()
+
+    cases = [
+        [(flush_comb(44), (32, 0))],
+        [(flush_comb(200), (32, 0))],
+        [(flush_row_end_image(), (32, 0))],
+        [(flush_stairs(), (32, 0))],
+        [(flush_cut(), (4, 33)), (flush_after_cut(), (32, 0))],
+    ]
+    for frames in cases:
+        run.core_reset(24)
+        for image, stop in frames:
+            run.pixels(image, (0, 0), stop)
+        run.flush()
+        run.idle(DRAIN)
+        run.counters()
+    run.end()
+    return run
+
+
 RUNS = [workload, gaps, reset_core, reset_axil, registers, backpressure,
-        overflow, framing, merges, pixels, thresholds, status, flush_pairs, flush_pairs_long]
+        overflow, framing, merges, pixels, thresholds, status, flush_pairs, flush_pairs_long,
+        flush_row_end, flush_triple_row_end, flush_triple_cut, merges_flush]
 
 
 def main():
