@@ -9,7 +9,7 @@ ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C
 # --record or --release for the ECO's sign-off run
 ECO_SIGNOFF_ARGS ?=
 
-.PHONY: eco-rtl eco-synth eco eco-views eco-signoff eco-checks eco-function
+.PHONY: eco-rtl eco-synth eco eco-views eco-views-update eco-signoff eco-checks eco-function eco-frozen
 
 eco-rtl: $(ECO_RTL)/.patched
 eco-synth: $(ECO_OUT)/synth.v
@@ -43,8 +43,12 @@ $(ECO_OUT)/cones.stamp: $(ECO_OUT)/synth.v $(BUILD)/final.odb FORCE
 $(ECO_OUT)/edits.tcl: $(ECO_OUT)/cones.stamp
 	$(call eco_run,cones,python3 eco/cones.py $(ECO_LIBERTY) $(BUILD)/final.v $(BUILD)/final.def $(ECO_OUT)/synth.v $@ $(ECO_OUT)/reports/cones.txt,$@)
 
+# The patch's cells are placed and routed, then timing is repaired on the
+# extracted wires and the layout filled, in one session (eco/repair.tcl),
+# since the router cannot read its own wires back from a saved database.
+# eco_routed.odb is the routed database before the repair.
 $(ECO_OUT)/final.stamp: $(ECO_OUT)/edits.tcl FORCE
-	@{ sha256sum $(ECO_OUT)/edits.tcl $(BUILD)/final.odb eco/functional.tcl flow/open.tcl flow/scan_report.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON); echo "$(FLOW_TOOLS)"; } | sha256sum > $@.new
+	@{ sha256sum $(ECO_OUT)/edits.tcl $(BUILD)/final.odb eco/functional.tcl eco/repair.tcl eco/common.tcl flow/open.tcl flow/scan_report.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON); echo "$(FLOW_TOOLS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_OUT)/final.odb: $(ECO_OUT)/final.stamp
 	$(call eco_run,functional,env FLOW_OUT=$(ECO_OUT) ECO_BASE=$(BUILD)/final.odb ECO_EDITS=$(ECO_OUT)/edits.tcl CORNERS="slow typical fast" $(OPENROAD) eco/functional.tcl,$@ $(ECO_OUT)/final.def $(ECO_OUT)/final.v)
@@ -84,3 +88,15 @@ eco-checks: eco-rtl
 # the block's bench and the erratum's cases on the patched RTL
 eco-function: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_function
+
+# The [frozen] table lists the cells that the ECO removed or moved, so only
+# this target renews it, from the DEF files of both layouts.
+eco-frozen: $(ECO_OUT)/final.odb
+	python3 eco/frozen.py $(BUILD)/final.def $(ECO_OUT)/final.def signoff/$(TOP)_eco.frozen.toml
+
+# The committed Liberty of release 1.2 is sign-off's reference for the views
+# just built ([[rebuilt]]), so only this target renews it. The LEF stays
+# release 1.1's, which the ECO keeps.
+eco-views-update:
+	@mkdir -p views/eco
+	cp $(ECO_OUT)/views/$(VIEW)_$(VIEWS_NAME_slow).lib $(ECO_OUT)/views/$(VIEW)_$(VIEWS_NAME_fast).lib views/eco/

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source eco/common.tcl
 read_db $::env(ECO_BASE)
 set ::clock_tree_built 1
 read_constraints
@@ -31,15 +32,6 @@ proc output_net {inst pin} {
         $iterm connect $net
     }
     return $net
-}
-
-# nets whose pins change lose their wires before routing, as an old wire
-# still reaches a pin that another net now owns
-set touched {}
-proc touch {net} {
-    if {$net ne "NULL"} {
-        dict set ::touched [$net getName] 1
-    }
 }
 
 set new_cells {}
@@ -108,13 +100,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc masters {} {
-    set result {}
-    foreach inst [$::block getInsts] {
-        dict set result [$inst getName] [[$inst getMaster] getName]
-    }
-    return $result
-}
 set masters_before [masters]
 global_route -start_incremental
 source $::env(ECO_EDITS)
@@ -329,107 +314,16 @@ foreach inst $fill {
 }
 puts "eco: [llength $fill] fill cells taken out"
 
-proc legalise {masters} {
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-}
 legalise $masters_before
 if {[info exists ::env(ECO_PLACE_ONLY)]} {
     write_db $out/eco_placed.odb
     exit
 }
 
-proc route {} {
-    set cleared 0
-    dict for {name -} $::touched {
-        set net [$::block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    puts "eco: wires of $cleared changed nets taken up"
-    set ::touched {}
-    global_route -end_incremental
-    detailed_route {*}$::route_arguments -output_drc $::reports/eco_drc.rpt
-    set rounds 0
-    while {[check_antennas -report_file $::reports/eco_antennas.rpt] && $rounds < 3} {
-        repair_antennas sg13g2_antennanp -iterations 5
-        detailed_route {*}$::route_arguments -output_drc $::reports/eco_drc.rpt
-        incr rounds
-    }
-}
 route
 write_db $out/eco_routed.odb
 
-# timing repair on the extracted wires, every corner loaded
-proc extract_corners {} {
-    global out rc_scale extraction_rules
-    extract_parasitics -ext_model_file $extraction_rules
-    set applied {1.0 1.0}
-    foreach at $::env(CORNERS) {
-        lassign [dict get $rc_scale $at] resistance capacitance
-        adjust_rc -res_factor [expr {$resistance / [lindex $applied 0]}] \
-            -cc_factor [expr {$capacitance / [lindex $applied 1]}] -gndc_factor [expr {$capacitance / [lindex $applied 1]}]
-        set applied [list $resistance $capacitance]
-        write_spef $out/eco_$at.spef
-    }
-    foreach at $::env(CORNERS) {
-        read_spef -corner $at $out/eco_$at.spef
-    }
-}
-define_process_corner -ext_model_index 0 X
-extract_corners
-report_worst_slack -max
-report_worst_slack -min
-
-# pins and places of every net, to find the nets that repair touches
-proc net_pins {} {
-    set result {}
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation]"
-        }
-        dict set result [$net getName] [lsort $pins]
-    }
-    return $result
-}
-set before [llength [$block getInsts]]
-set masters_repair [masters]
-set pins_repair [net_pins]
-global_route -start_incremental
-set_dont_use $flow_dont_use
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
-legalise $masters_repair
-dict for {name pins} [net_pins] {
-    if {![dict exists $pins_repair $name] || [dict get $pins_repair $name] ne $pins} {
-        touch [$block findNet $name]
-    }
-}
-route
-puts "eco: repair added [expr {[llength [$block getInsts]] - $before}] cells"
-
-filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_supplies
-check_placement -verbose
-
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/final.v
-source flow/scan_report.tcl
+# Timing repair runs in this session. Read back from a saved database, the
+# router pairs points of its own short steps onto port and macro pins into
+# a diagonal and stops (DRT-1010).
+source eco/repair.tcl

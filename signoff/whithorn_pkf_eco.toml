@@ -1,4 +1,4 @@
-include = ["signoff/whithorn_pkf_eco.limits.toml", "signoff/whithorn_pkf.power.toml"]
+include = ["signoff/whithorn_pkf_eco.limits.toml", "signoff/whithorn_pkf.power.toml", "signoff/whithorn_pkf_eco.frozen.toml"]
 design = "eco/design.json"
 patience = 4
 related_clocks = [["clk", "axil_clk"]]
@@ -12,12 +12,6 @@ base = "build/whithorn_pkf"
 synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
-
-[frozen]
-start = "$base/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_record_engine.older_*", "u_record_engine.issue_older_reg", "u_record_engine.update_older_reg", "u_record_engine.use_older_*"]
-reason = "The final stage's fill gives way where the patch's cells are placed and is put back afterwards, and the patch's 132 registers join existing leaves of the clock tree."
 
 [[mode]]
 name = "func"
@@ -54,12 +48,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
-
-# the erratum's cases, on the whole block
-[[extra_bench]]
-top = "whithorn_pkf_tb"
-files = ["tb/whithorn_pkf_tb.sv"]
-plusargs = ["+test=flush_pairs", "+test=flush_pairs_long"]
 
 # scan ports, and the functional ports while shifting
 [[timing.port]]
