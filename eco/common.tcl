@@ -30,39 +30,7 @@ proc legalise {masters} {
     }
 }
 
-# nets whose stored wire holds a step that is neither horizontal nor
-# vertical, which the detailed router cannot read back (DRT-1010)
-proc skewed_nets {} {
-    set found {}
-    set decoder [odb::dbWireDecoder]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        $decoder begin $wire
-        set last {}
-        while {1} {
-            set opcode [$decoder next]
-            if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-                set last {}
-            } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-                set point [lrange [$decoder getPoint] 0 1]
-                if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
-                    lappend found [$net getName]
-                    break
-                }
-                set last $point
-            }
-        }
-    }
-    return $found
-}
-
 proc route {} {
-    foreach name [skewed_nets] {
-        dict set ::touched $name 1
-    }
     set cleared 0
     dict for {name -} $::touched {
         set net [$::block findNet $name]

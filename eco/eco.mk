@@ -45,7 +45,8 @@ $(ECO_OUT)/edits.tcl: $(ECO_OUT)/cones.stamp
 
 # The patch's cells are placed and routed, then timing is repaired on the
 # extracted wires and the layout filled, in one session (eco/repair.tcl),
-# since the router cannot read its own wires back from a saved database.
+# since the router cannot read its own wires back from a database that a
+# detailed routing session saved (DRT-1010).
 # eco_routed.odb is the routed database before the repair.
 $(ECO_OUT)/final.stamp: $(ECO_OUT)/edits.tcl FORCE
 	@{ sha256sum $(ECO_OUT)/edits.tcl $(BUILD)/final.odb eco/functional.tcl eco/repair.tcl eco/common.tcl flow/open.tcl flow/scan_report.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON); echo "$(FLOW_TOOLS)"; } | sha256sum > $@.new

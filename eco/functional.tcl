@@ -101,7 +101,6 @@ foreach inst [$block getInsts] {
 }
 
 set masters_before [masters]
-global_route -start_incremental
 source $::env(ECO_EDITS)
 puts "eco: [llength $new_cells] cells and registers added, $reconnected inputs reconnected"
 
@@ -300,6 +299,10 @@ foreach inst $new_registers {
 puts "eco: [llength $new_registers] registers put into the scan chains"
 global_connect
 check_supplies
+
+# The global router starts from the edited netlist. Nets destroyed while
+# it tracks changes crash its update (signal 11 in updateDirtyRoutes).
+global_route -start_incremental
 
 # Only new cells move. The fill of the final stage gives way and is put
 # back once the layout is routed.
