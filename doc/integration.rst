@@ -273,6 +273,38 @@ A change to the logic after the base layers are fixed can be made in the signal 
 
 A change that moves a port, uses more cells than the clusters within reach hold, or needs a new clock gate needs a new base. Every change must be judged again by sign-off: timing, the scan chains, equivalence against the changed RTL, LVS and DRC.
 
+Release 1.2
+^^^^^^^^^^^
+
+Release 1.2 corrects the record engine's erratum of releases 1.0 and 1.1 (interface description, Erratum of releases 1.0 and 1.1) by an ECO on release 1.1's routed database. Die, core, pins, pin order and the LEF are those of release 1.1. The change needed 132 flops and about 540 gates in the record channel, against 58 spare flops and 464 spare gates in the 29 clusters within 200 um of the record engine, so it could not be made in metal. It changes the base layers.
+
+The ECO (R17) copied the fan-in cones of the 83 register and clock-gate inputs whose logic changed, and added the 132 new registers. Cells that drove only the replaced logic were removed. New cells went onto the sites of the final stage's fill, which was taken out and put back afterwards, and every other cell stayed in place. The changes to the layout are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Cells or nets
+   * - Registers added
+     - 132 scan flops: ``older_first``, ``older_second`` (64 each), ``issue_older``, ``update_older``, ``use_older_first``, ``use_older_second``, all in ``u_record_engine``
+   * - Gates added by the patch
+     - 556, the cones of the changed inputs
+   * - Cells added by repair
+     - 118 buffers for slew and setup, 11 hold buffers, and antenna diodes
+   * - Cells removed
+     - 418 gates, buffers and diodes that drove only the replaced logic
+   * - Clock tree
+     - No buffer added or moved. ``older_first`` and ``older_second`` hang on the 16 leaves of ``previous_first`` and ``previous_second`` (eight sinks each), and the four control registers on leaves of their gates with room
+   * - Scan chains
+     - Each new register stands just ahead of the nearest register of the record engine, so chains in the record channel grew by up to 132 flops in all (longest chain in the ECO's scan report)
+   * - Wiring
+     - Metal1 to Metal5 and Via1 to Via4 rerouted where the router needed (3.83 m of wire in release 1.1, 3.97 m before repair), TopMetal1 and the supply grid unchanged
+
+
+
+The Liberty views of release 1.2 are in ``views/eco/``. The LEF, the boundary SDC and the pin list are unchanged. The netlist, the SPEF and the GDS are those of the ECO's database.
+
 Test
 ----
 

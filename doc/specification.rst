@@ -547,4 +547,4 @@ The proofs do not cover the sums formed from the operands, emission reads agains
 RTL freeze
 ----------
 
-The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. The die derived under Sizes is the die-area goal, which the locked limits (``signoff/whithorn_pkf.limits.toml``) hold on ``die_area_um2``.
+The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. Release 1.2 leaves ``rtl/`` as it is, so that release 1.1's database can still be built from it, and carries its change to ``pkf_record_engine`` as ``eco/rtl.patch``, which ``make eco-rtl`` applies to a copy in ``build/eco/rtl/`` (R16, R17). The die derived under Sizes is the die-area goal, which the locked limits (``signoff/whithorn_pkf.limits.toml``) hold on ``die_area_um2``.

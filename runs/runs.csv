@@ -38,3 +38,5 @@ R15,0a45448,ECO,0.011,0.000,0.034,0,0,,"4 leaf clock nets split by 14 buffers; 1
 R15,ca2f1f5,final,0.160,0.000,0.018,0,0,1454309,"final fill without fill_8: 34,835 more decap cells (1,122 pF), 55,925 in all, 1.73 nF; flow's extraction"
 R15,3b42299,sign-off,0.160,,0.018,0,0,1454309,"signoff run --record: SIGNOFF PASS, 30 passed, nothing pending; DRC 0 over 862 rules; LVS 11 of 11; IR VDD 0.40%, VSS 0.25% at 140.3 mW; own checks pass"
 R15,5266188,release,0.160,,0.018,0,0,1454309,"signoff run --release on R15's database: SIGNOFF PASS, 31 passed, record 17 of 17; DRC 0 over 590 rules; release 1.1"
+R16,37d49fd,RTL,,,,,,,"flush-queue erratum on release 1.1's RTL: flush_pairs 2 overflows and peak A column sum 1526 for 1518; flush_pairs_long 9 overflows; unit bench 9 overflows from cycle 816, 21 failures; proof of the queue bound fails at cycle 15"
+R16,37d49fd,RTL,,,,,,,"patched RTL: both cases and the unit bench pass (queue at most 2 deep), queue bound of 3 and record order proved by induction, arrival rule bounded to 270 cycles"

@@ -6,7 +6,9 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 The picture is the routed layout of run R15 (the base layers of release 1.1, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band, the 70 spare clusters as red squares and the decap in green.
 
-**Status.** Release 1.1 is signed off and recorded (`runs/release_1.1.rst`). Its base layers carry 55,925 decap cells and 70 clusters of spare cells. R15, a clean build, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run (30 checks passed, four not applicable, nothing pending, DRC over all 862 rules), which wrote `runs/signoff.csv`. `signoff run --release` on the same database then gave SIGNOFF PASS with 31 checks passed and the record 17 of 17, and the own checks pass on the same database.
+**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the one-session ECO stage (`make eco`) are in this commit. Run R17 made the ECO's database with that stage on R15's final database (`runs/r17_flush_queue_eco.rst`). Release 1.2 is not signed off: its sign-off run had not finished when this commit was made, and no clean `make signoff` of both releases has run yet.
+
+Release 1.1 is signed off and recorded (`runs/release_1.1.rst`). Its base layers carry 55,925 decap cells and 70 clusters of spare cells. R15, a clean build, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run (30 checks passed, four not applicable, nothing pending, DRC over all 862 rules), which wrote `runs/signoff.csv`. `signoff run --release` on the same database then gave SIGNOFF PASS with 31 checks passed and the record 17 of 17, and the own checks pass on the same database.
 
 Release 1.0 is commit 0549e67 as built by run R12 (`runs/release_1.0.rst`): no decap and no spare cells, signed off with SIGNOFF PASS in both modes at every corner. Release 1.1 adds decap and 70 clusters of spare cells to the base layers and changes nothing else that reaches the layout: RTL, constraints, floorplan, die area and timing budgets are those of 1.0.
 
@@ -40,11 +42,33 @@ Figures come from run R15, the clean build of the 1.1 base layers whose whole si
 | `en` | plain single-cycle path, slack and loads at both corners | 7,481 flops (7,415 through 134 clock gates) and 12 macro enables through 69 buffers; setup +1.149 ns (slow), hold +0.305 ns (fast); no exception | R15 |
 | Merge broadcast | plain single-cycle path, slack and loads at both corners | 64 entries, 384 path ends; setup +0.745 ns (slow), hold +0.252 ns (fast); no exception | R15 |
 
+## Release 1.2
+
+The patch adds a second pair of forwarding registers to the record engine, so that a flush four cycles behind a write-back of its record forwards instead of waiting (specification, Record engine). Its tests and proofs, from R16 on release 1.1's RTL and on the patched RTL, are these.
+
+| Item | Release 1.1's RTL | Patched RTL |
+|---|---|---|
+| Case `flush_pairs` (comb to column 44), Icarus | 2 queue overflows, peak A's column sum 1,526 for 1,518 | passes, 12 peaks exact |
+| Case `flush_pairs_long` (comb to column 200), Icarus | 9 overflows, peak A 295 pixels for 303 | passes, 51 peaks exact |
+| Cases `flush_row_end`, `flush_triple_row_end`, `flush_triple_cut`, `merges_flush`, Icarus | pass (no comb) | pass |
+| Unit bench of the record engine, seeds 1 to 12 | fails every seed, first overflow at cycle 816 | passes every seed, queue at most 2 deep |
+| Sign-off's bench with `merges_flush` in place of `merges` (`make eco-function`), Verilator | not run | 12 runs pass, frame rate 2,098.1 Hz, latency 1,054 |
+| Queue bound of three entries under the arrival rule, SymbiYosys | fails at cycle 15 | proved by induction (k = 2) |
+| Record order (each flush adds exactly what earlier flushes wrote) | proved (k = 5) | proved (k = 5) |
+| Arrival rule on the labeler (at most (*n* + 4)/2 flushes in *n* cycles) | bounded to 270 cycles, 16 labels | same labeler |
+
+R17's ECO: 83 changed register and clock-gate inputs, 132 new registers and 556 copied gates, 418 dead cells removed, no spare cells used (the 29 clusters within reach hold 58 flops against the 132 needed). Timing repair in the ECO's session ended at 0.000 ns of setup slack and +0.030 ns of hold slack on its own extraction. Sign-off's figures for release 1.2 are not yet recorded.
+
 ## Closed and open
 
 Closed in R15, the clean build of the 1.1 base layers, with SIGNOFF PASS in its whole sign-off run (`--record`): setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew, capacitance and fanout, clock slew, equivalence, the RTL match, structure, crossings, the gate-level bench on both netlists, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the committed views against the rebuilt ones, and the goals (frame rate, latency, die area). Structure, equivalence and LVS accept the spare and decap cells with no new exception or waiver. The own checks passed on the same final netlist and routed database: the four-state reset simulation, the scan shift through all 24 chains (the spare flops included) and the targets report at both corners. `runs/signoff.csv` holds R15's figures.
 
 Open:
+
+- Release 1.2 is not signed off. R17's database was made by the committed ECO stage, but its sign-off run (`signoff/whithorn_pkf_eco.toml`) had not finished at this commit, and the one uninterrupted `make signoff` that rebuilds release 1.1 and the ECO and signs off both has not run. The views of release 1.2 (`views/eco/`), its release record and its tag wait for that run.
+- The ECO's detailed routing goes over the whole die in every pass, from a first pass with about 4,300 violations on release 1.1's wires read back from its database, and each antenna repair round costs another such pass. The stage took about 95 minutes with 8 threads, and the wire grew by 3.9%, so wires of nets that the patch did not touch moved too.
+- The ECO's own targets (cells added, removed and moved, nets rerouted) are not yet set in its configuration, for want of a sign-off run that shows how the `[frozen]` figures count fill.
+- The arrival rule that the queue bound rests on is bounded-checked on the labeler to 270 cycles with 16 labels, not proved. The proofs do not cover the sums formed from the operands, emission reads against flush writes, a reset in mid-traffic or scan (specification, Verification).
 
 - The `clk` registers arrive over 0.708 ns at the slow corner with sign-off's extraction (2.397 to 3.105 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires (R11: 0.636 ns). The latest registers sit behind the ECO stage's split-leaf buffers, and the rest of the spread lies between leaves of the ungated tree at the east end, as analysed for release 1.0 (`runs/release_1.0.rst`). Run R13 balanced the leaves of R12 again in the ECO stage, but its commits are not in this repository, so R13 cannot be rebuilt from it, and the change is not part of any release (`runs/r13_clock_balance.rst`).
 - The decap's capacitance, its leakage and the droop figure are estimates from the kit's typical transistor model and a charge-sharing estimate. No dynamic drop was analysed, because no tool here computes it.
@@ -55,18 +79,19 @@ Open:
 - Mutant 30 (bit 27 of `PEAK_COUNT`) survives sign-off's draw, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter. The directed test `make carry-test` presets the counter from the testbench and checks the carry, and it fails on a copy of the RTL with that mutant. Sign-off's mutant check simulates a flattened copy of the design, where the preset cannot build, so the test stands beside the check and not in it (specification, Verification).
 - Mutants 0 (bit 4 of the first root in the comparison of two merging roots) and 22 (no reset on the first pass's `centre_words`) survive sign-off's draw, and neither has shown a difference at the ports. The directed unit tests `make root-merge-test` and `make centre-reset-test` check the surviving root of a merge and the first pass's cleared output after a core reset, on the RTL with Icarus. Each fails on a copy of the RTL with its mutant (`make root-merge-test-fault`, `make centre-reset-test-fault`). Neither mutant is proven equivalent at the block's ports (specification, Verification).
 
-## Building either release
+## Building each release
 
-| Release | Commit | How |
-|---|---|---|
-| 1.0 | 0549e67 | `git checkout 0549e67`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/`. R12 built it so in 2 h 54 min. |
-| 1.1 | tag `release-1.1` | `git checkout release-1.1`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/` (see `runs/release_1.1.rst`) |
+| Release | Commit | How | Erratum |
+|---|---|---|---|
+| 1.0 | 0549e67 | `git checkout 0549e67`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/`. R12 built it so in 2 h 54 min. | carries it |
+| 1.1 | tag `release-1.1` | `git checkout release-1.1`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/` (see `runs/release_1.1.rst`) | carries it |
+| 1.2 | not yet tagged | `THREADS=12 make signoff` from an empty `build/` builds release 1.1 from `rtl/`, then the ECO (`make eco`) on its final database, and runs both sign-off configurations and the own checks on both | corrected |
 
 ## Building, checking and taking the views
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff run --only`, the carry, root-merge and centre-reset tests with their faults, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff run --only`, the carry, root-merge and centre-reset tests with their faults, the erratum's tests on release 1.1's RTL and on the patched RTL, the proofs, the ECO configuration's bench, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | The testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make detail_place` | The flow through detailed placement, with timing at both corners |
 | `make signoff` | The whole flow to GDS from a clean checkout, the ECO stage included, sign-off's extraction, the views, `signoff run`, then the own checks on the final netlist and routed database. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` makes the whole run a release run, which compares its figures with that record. `THREADS=12` repeats R11 and R12 exactly |
@@ -78,15 +103,23 @@ Open:
 | `make root-merge-test`, `make centre-reset-test` | Directed unit tests of the labeler's merge rule and of the first pass's output after a core reset, on the RTL with Icarus (each `-fault` target plants a surviving mutant and expects the test to fail) |
 | `make base-report` | Cell counts and areas by kind (logic, buffers, clock tree, flops, hold cells, ties, diodes, spares, decap, fill, macros), the spare clusters' reach from every row and every unit's flops, and the capacitance of the clock nets and the other nets at the typical corner, on the final database (`BASE_ODB` names another, `BASE_SPEF` the typical extraction, without which the placement estimate is used) |
 | `make cases` | Regenerates the test cases from the model |
+| `make eco-rtl` | Applies `eco/rtl.patch` to a copy of `rtl/` in `build/eco/rtl/`, the RTL of release 1.2 |
+| `make eco` | The ECO of release 1.2 on release 1.1's final database: synthesis of the patched RTL, the changed cones copied in (`eco/cones.py`), dead gates removed, new cells placed, routed, repaired and filled in one session (`eco/functional.tcl`, `eco/repair.tcl`), GDS and picture, in `build/whithorn_pkf_eco/` |
+| `make eco-signoff` | Sign-off's extraction, the views and `signoff run` of the ECO's configuration (`signoff/whithorn_pkf_eco.toml`, `ECO_SIGNOFF_ARGS` as `SIGNOFF_ARGS`), then the own checks on the ECO's RTL, netlists and database |
+| `make eco-views-update`, `make eco-frozen` | Renew the committed Liberty of release 1.2 in `views/eco/`, and the ECO's `[frozen]` table from both layouts' DEF files |
+| `make eco-function` | Lock, design and the testbench on the patched RTL, through the ECO's configuration |
+| `make flush-case-1.1`, `make record-engine-test-1.1`, `make record-engine-proof-1.1` | The erratum on release 1.1's RTL: the whole-block case `flush_pairs`, the record engine's unit bench and its proof must fail there |
+| `make flush-case`, `make record-engine-test`, `make record-engine-proof` | The same on the patched RTL, where they must pass: the six flush cases in Icarus, the unit bench, and SymbiYosys proofs of the queue bound and the record order |
 
-The project needs the machine's `signoff` command, which is the sign-off: only its verdict SIGNOFF PASS signs the block off. It also needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, jq, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
+The project needs the machine's `signoff` command, which is the sign-off: only its verdict SIGNOFF PASS signs the block off. It also needs Yosys with read_slang, SymbiYosys with Yices, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, jq, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review |
-| `rtl/` | Verilog, one module per file |
+| `rtl/` | Verilog, one module per file (release 1.1) |
+| `eco/` | Release 1.2: the RTL patch, the ECO stage's scripts, the proofs (`eco/formal/`) and the ECO's design description |
 | `model/` | Bit-exact reference model |
 | `tb/` | Self-checking top-level testbench and the benches of the own checks |
 | `tests/cases/` | Test cases, generated by `tests/cases/generate.py` with the model |
@@ -94,5 +127,5 @@ The project needs the machine's `signoff` command, which is the sign-off: only i
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the view scripts |
 | `scripts/` | Own checks that the sign-off command does not make |
 | `signoff/` | Sign-off configuration, locked limits, open items |
-| `views/` | LEF and Liberty views, generated by `make views` |
+| `views/` | LEF and Liberty views, generated by `make views`, with release 1.2's Liberty in `views/eco/` |
 | `runs/` | Runs table (`runs.csv`), sign-off record (`signoff.csv`) and run records |
