@@ -40,3 +40,4 @@ R15,3b42299,sign-off,0.160,,0.018,0,0,1454309,"signoff run --record: SIGNOFF PAS
 R15,5266188,release,0.160,,0.018,0,0,1454309,"signoff run --release on R15's database: SIGNOFF PASS, 31 passed, record 17 of 17; DRC 0 over 590 rules; release 1.1"
 R16,37d49fd,RTL,,,,,,,"flush-queue erratum on release 1.1's RTL: flush_pairs 2 overflows and peak A column sum 1526 for 1518; flush_pairs_long 9 overflows; unit bench 9 overflows from cycle 816, 21 failures; proof of the queue bound fails at cycle 15"
 R16,37d49fd,RTL,,,,,,,"patched RTL: both cases and the unit bench pass (queue at most 2 deep), queue bound of 3 and record order proved by induction, arrival rule bounded to 270 cycles"
+R17,7006a0d,eco,0.000,,0.030,0,0,,"functional ECO on R15's final.odb: 83 changed inputs, 132 new registers, 556 gates copied, 418 removed, 143 from repair; wire 3.992 m; flow's extraction and estimates; sign-off started, no verdict at this commit"

@@ -6,7 +6,7 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 The picture is the routed layout of run R15 (the base layers of release 1.1, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band, the 70 spare clusters as red squares and the decap in green.
 
-**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the one-session ECO stage (`make eco`) are in this commit. Run R17 made the ECO's database with that stage on R15's final database (`runs/r17_flush_queue_eco.rst`). Release 1.2 is not signed off: its sign-off run had not finished when this commit was made, and no clean `make signoff` of both releases has run yet.
+**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the one-session ECO stage (`make eco`) are in the repository, and the figures below come from runs at commits 37d49fd (R16) and 7006a0d (R17). Run R17 made the ECO's database with that stage on R15's final database (`runs/r17_flush_queue_eco.rst`). Release 1.2 is not signed off: its sign-off run had not finished when this commit was made, and no clean `make signoff` of both releases has run yet.
 
 Release 1.1 is signed off and recorded (`runs/release_1.1.rst`). Its base layers carry 55,925 decap cells and 70 clusters of spare cells. R15, a clean build, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run (30 checks passed, four not applicable, nothing pending, DRC over all 862 rules), which wrote `runs/signoff.csv`. `signoff run --release` on the same database then gave SIGNOFF PASS with 31 checks passed and the record 17 of 17, and the own checks pass on the same database.
 
@@ -57,7 +57,7 @@ The patch adds a second pair of forwarding registers to the record engine, so th
 | Record order (each flush adds exactly what earlier flushes wrote) | proved (k = 5) | proved (k = 5) |
 | Arrival rule on the labeler (at most (*n* + 4)/2 flushes in *n* cycles) | bounded to 270 cycles, 16 labels | same labeler |
 
-R17's ECO: 83 changed register and clock-gate inputs, 132 new registers and 556 copied gates, 418 dead cells removed, no spare cells used (the 29 clusters within reach hold 58 flops against the 132 needed). Timing repair in the ECO's session ended at 0.000 ns of setup slack and +0.030 ns of hold slack on its own extraction. Sign-off's figures for release 1.2 are not yet recorded.
+R17's ECO: 83 changed register and clock-gate inputs, 132 new registers and 556 copied gates, 418 dead cells removed, no spare cells used (the 29 clusters within reach hold 58 flops against the 132 needed). Timing repair in the ECO's session ended at 0.000 ns of setup slack and +0.030 ns of hold slack on its own extraction and estimates, with 3.992 m of wire (4.3% more than release 1.1). The `[frozen]` table lists the 418 removed cells and 15 cells that repair sized up and the legaliser moved. Sign-off's figures for release 1.2 are not yet recorded. `runs/layout_r17.png` is the ECO's layout.
 
 ## Closed and open
 
