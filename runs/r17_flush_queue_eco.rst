@@ -73,7 +73,7 @@ The setup miss starts at ``use_older_first_reg``, whose output drove the 64 bits
 Sign-off
 --------
 
-``make eco`` then made the GDS and the picture (``runs/layout_r17.png``), and ``eco/frozen.py`` wrote the ``[frozen]`` table from both layouts' DEF files: 418 cells removed and 15 cells of release 1.1 moved, all of them cells that repair sized up and the legaliser moved. The whole run of the ECO's configuration (``signoff run signoff/whithorn_pkf_eco.toml --record -j 12``) and its extraction for the views started at 23:23 on this database. Neither had finished when this record was committed, so no check of release 1.2 has a verdict here, and the Liberty of release 1.2 is not yet in ``views/eco/``.
+``make eco`` then made the GDS and the picture (``runs/layout_r17.png``), and ``eco/frozen.py`` wrote the ``[frozen]`` table from both layouts' DEF files: 418 cells removed and 15 cells of release 1.1 moved, all of them cells that repair sized up and the legaliser moved. The whole run of the ECO's configuration (``signoff run signoff/whithorn_pkf_eco.toml --record -j 12``) and its extraction for the views started at 23:23 on this database. Neither had finished when this record was committed, so no check of release 1.2 has a verdict here, and the Liberty of release 1.2 is not yet in ``views/eco/``. The whole run's ``[[rebuilt]]`` check erred at its start (``there is no file build/whithorn_pkf_eco/views/whithorn_pkf.lef``), because the views were still being built beside it, so that run cannot give SIGNOFF PASS. Its other checks still give their verdicts, and a whole run after the views is needed. Lock, design and the bench (16 items) had passed by then.
 
 Not done
 --------

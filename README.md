@@ -65,8 +65,8 @@ Closed in R15, the clean build of the 1.1 base layers, with SIGNOFF PASS in its 
 
 Open:
 
-- Release 1.2 is not signed off. R17's database was made by the committed ECO stage, but its sign-off run (`signoff/whithorn_pkf_eco.toml`) had not finished at this commit, and the one uninterrupted `make signoff` that rebuilds release 1.1 and the ECO and signs off both has not run. The views of release 1.2 (`views/eco/`), its release record and its tag wait for that run.
-- The ECO's detailed routing goes over the whole die in every pass, from a first pass with about 4,300 violations on release 1.1's wires read back from its database, and each antenna repair round costs another such pass. The stage took about 95 minutes with 8 threads, and the wire grew by 3.9%, so wires of nets that the patch did not touch moved too.
+- Release 1.2 is not signed off. R17's database was made by the committed ECO stage, but its sign-off run (`signoff/whithorn_pkf_eco.toml`) had not finished at this commit, and it started before the ECO's views were built, so its `[[rebuilt]]` check errs and it cannot pass; and the one uninterrupted `make signoff` that rebuilds release 1.1 and the ECO and signs off both has not run. The views of release 1.2 (`views/eco/`), its release record and its tag wait for that run.
+- The ECO's detailed routing goes over the whole die in every pass, from a first pass with 4,295 violations on release 1.1's wires read back from its database, and each antenna repair round costs another such pass. The stage took 2 h 29 min with 8 threads, and the wire grew by 4.3%, so wires of nets that the patch did not touch moved too.
 - The ECO's own targets (cells added, removed and moved, nets rerouted) are not yet set in its configuration, for want of a sign-off run that shows how the `[frozen]` figures count fill.
 - The arrival rule that the queue bound rests on is bounded-checked on the labeler to 270 cycles with 16 labels, not proved. The proofs do not cover the sums formed from the operands, emission reads against flush writes, a reset in mid-traffic or scan (specification, Verification).
 
