@@ -73,7 +73,19 @@ The setup miss starts at ``use_older_first_reg``, whose output drove the 64 bits
 Sign-off
 --------
 
-``make eco`` then made the GDS and the picture (``runs/layout_r17.png``), and ``eco/frozen.py`` wrote the ``[frozen]`` table from both layouts' DEF files: 418 cells removed and 15 cells of release 1.1 moved, all of them cells that repair sized up and the legaliser moved. The whole run of the ECO's configuration (``signoff run signoff/whithorn_pkf_eco.toml --record -j 12``) and its extraction for the views started at 23:23 on this database. Neither had finished when this record was committed, so no check of release 1.2 has a verdict here, and the Liberty of release 1.2 is not yet in ``views/eco/``. The whole run's ``[[rebuilt]]`` check erred at its start (``there is no file build/whithorn_pkf_eco/views/whithorn_pkf.lef``), because the views were still being built beside it, so that run cannot give SIGNOFF PASS. Its other checks still give their verdicts, and a whole run after the views is needed. Lock, design and the bench (16 items) had passed by then.
+``make eco`` then made the GDS and the picture (``runs/layout_r17.png``), and ``eco/frozen.py`` wrote the ``[frozen]`` table from both layouts' DEF files: 418 cells removed and 15 cells of release 1.1 moved, all of them cells that repair sized up and the legaliser moved. The whole run of the ECO's configuration (``signoff run signoff/whithorn_pkf_eco.toml --record -j 12``) and its extraction for the views started at 23:23 on this database. Neither had finished when this record was committed, so no check of release 1.2 has a verdict here, and the Liberty of release 1.2 is not yet in ``views/eco/``. The whole run's ``[[rebuilt]]`` check erred at its start (``there is no file build/whithorn_pkf_eco/views/whithorn_pkf.lef``), because the views were still being built beside it, so that run cannot give SIGNOFF PASS. Its other checks still give their verdicts. By 23:35 these had ended:
+
+.. code-block:: text
+
+   PASS  lock, design, bench (16 items), size, placement, structure, antenna, coverage, crossings,
+         grid, electrical (19 items), mutants, corners (12 items), macros (11 items)
+   ERROR rebuilt      there is no file build/whithorn_pkf_eco/views/whithorn_pkf.lef
+   FAIL  parasitics   29 of 80307 loaded nets have no or partial parasitics (unrouted or open?):
+                      eco_logic_491_y, eco_logic_482_y, eco_logic_480_y, eco_logic_439_y, eco_logic_427_y and 24 more
+   FAIL  slack        setup/func/slow_1p08V_125C: -2.4401 ns, u_record_engine.use_read_reg/Q to
+                      u_record_engine.carry_low_reg/D; 27 of 20225 endpoints miss, by 14.15 ns in all
+
+Release 1.2's database therefore misses setup by 2.44 ns and has 29 of the patch's nets without complete wires. The worst path runs through the buffered ``use_read`` select (a ``sg13g2_buf_2`` driving 267 fF at 0.70 ns of slew), a chain of 19 copied gates, and a last ``sg13g2_o21ai_1`` that drives 145 fF to ``carry_low_reg`` (1.40 ns of slew, 1.10 ns). Repair saw 0.000 ns because the nets that it changed had no extracted wires and were timed with the wire-load model (EST-0027), and the copied gates stand up to 283 um from the logic they connect, where the channel had free sites. The unrouted nets are outputs of copied gates. Their cause was not traced. Both must be fixed in the stage before release 1.2 can be signed off: placement of the copied cones near their loads (room made in the channel), repair again on extracted wires after the first repair's routing, and the routing of every new net checked before the fill.
 
 Not done
 --------

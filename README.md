@@ -57,7 +57,7 @@ The patch adds a second pair of forwarding registers to the record engine, so th
 | Record order (each flush adds exactly what earlier flushes wrote) | proved (k = 5) | proved (k = 5) |
 | Arrival rule on the labeler (at most (*n* + 4)/2 flushes in *n* cycles) | bounded to 270 cycles, 16 labels | same labeler |
 
-R17's ECO: 83 changed register and clock-gate inputs, 132 new registers and 556 copied gates, 418 dead cells removed, no spare cells used (the 29 clusters within reach hold 58 flops against the 132 needed). Timing repair in the ECO's session ended at 0.000 ns of setup slack and +0.030 ns of hold slack on its own extraction and estimates, with 3.992 m of wire (4.3% more than release 1.1). The `[frozen]` table lists the 418 removed cells and 15 cells that repair sized up and the legaliser moved. Sign-off's figures for release 1.2 are not yet recorded. `runs/layout_r17.png` is the ECO's layout.
+R17's ECO: 83 changed register and clock-gate inputs, 132 new registers and 556 copied gates, 418 dead cells removed, no spare cells used (the 29 clusters within reach hold 58 flops against the 132 needed). Timing repair in the ECO's session ended at 0.000 ns of setup slack and +0.030 ns of hold slack on its own extraction and estimates, with 3.992 m of wire (4.3% more than release 1.1). The `[frozen]` table lists the 418 removed cells and 15 cells that repair sized up and the legaliser moved. Sign-off read 2.44 ns of setup miss on that database and 29 nets without complete wires, so release 1.2 is not signed off (Closed and open). `runs/layout_r17.png` is the ECO's layout.
 
 ## Closed and open
 
@@ -65,7 +65,7 @@ Closed in R15, the clean build of the 1.1 base layers, with SIGNOFF PASS in its 
 
 Open:
 
-- Release 1.2 is not signed off. R17's database was made by the committed ECO stage, but its sign-off run (`signoff/whithorn_pkf_eco.toml`) had not finished at this commit, and it started before the ECO's views were built, so its `[[rebuilt]]` check errs and it cannot pass; and the one uninterrupted `make signoff` that rebuilds release 1.1 and the ECO and signs off both has not run. The views of release 1.2 (`views/eco/`), its release record and its tag wait for that run.
+- Release 1.2 is not signed off. R17's database was made by the committed ECO stage, and its sign-off run (`signoff/whithorn_pkf_eco.toml`, started before the ECO's views were built, so its `[[rebuilt]]` check errs) fails setup at the slow corner by 2.44 ns on 27 endpoints of the record adder, and finds 29 of the patch's nets without complete wires. Fourteen checks had passed by this commit (lock, design, bench, size, placement, structure, antenna, coverage, crossings, grid, electrical, mutants, corners, macros), and equivalence, frozen, DRC and LVS had not ended (`runs/r17_flush_queue_eco.rst`). The stage needs the copied cones placed near their loads and a second repair on extracted wires; and the one uninterrupted `make signoff` that rebuilds release 1.1 and the ECO and signs off both has not run. The views of release 1.2 (`views/eco/`), its release record and its tag wait for that run.
 - The ECO's detailed routing goes over the whole die in every pass, from a first pass with 4,295 violations on release 1.1's wires read back from its database, and each antenna repair round costs another such pass. The stage took 2 h 29 min with 8 threads, and the wire grew by 4.3%, so wires of nets that the patch did not touch moved too.
 - The ECO's own targets (cells added, removed and moved, nets rerouted) are not yet set in its configuration, for want of a sign-off run that shows how the `[frozen]` figures count fill.
 - The arrival rule that the queue bound rests on is bounded-checked on the labeler to 270 cycles with 16 labels, not proved. The proofs do not cover the sums formed from the operands, emission reads against flush writes, a reset in mid-traffic or scan (specification, Verification).
