@@ -85,7 +85,7 @@ Sign-off
    FAIL  slack        setup/func/slow_1p08V_125C: -2.4401 ns, u_record_engine.use_read_reg/Q to
                       u_record_engine.carry_low_reg/D; 27 of 20225 endpoints miss, by 14.15 ns in all
 
-Release 1.2's database therefore misses setup by 2.44 ns and has 29 of the patch's nets without complete wires. The worst path runs through the buffered ``use_read`` select (a ``sg13g2_buf_2`` driving 267 fF at 0.70 ns of slew), a chain of 19 copied gates, and a last ``sg13g2_o21ai_1`` that drives 145 fF to ``carry_low_reg`` (1.40 ns of slew, 1.10 ns). Repair saw 0.000 ns because the nets that it changed had no extracted wires and were timed with the wire-load model (EST-0027), and the copied gates stand up to 283 um from the logic they connect, where the channel had free sites. The unrouted nets are outputs of copied gates. Their cause was not traced. Both must be fixed in the stage before release 1.2 can be signed off: placement of the copied cones near their loads (room made in the channel), repair again on extracted wires after the first repair's routing, and the routing of every new net checked before the fill.
+Release 1.2's database therefore misses setup by 2.44 ns and has 29 of the patch's nets without complete wires. The worst path runs through the buffered ``use_read`` select (a ``sg13g2_buf_2`` driving 267 fF at 0.70 ns of slew), a chain of 19 copied gates, and a last ``sg13g2_o21ai_1`` that drives 145 fF to ``carry_low_reg`` (1.40 ns of slew, 1.10 ns). Repair saw 0.000 ns because the nets that it changed had no extracted wires and were timed with the wire-load model (EST-0027), and the copied gates stand up to 283 um from the logic they connect, where the channel had free sites. The 29 nets have neither wires nor routing guides in the final database. Each joins a copied gate to the input it now drives (for example ``eco_logic_491_y`` to ``u_record_engine.queue_read[1]_reg/D``). They were made before the global router's incremental session started, which was moved there to avoid its crash, and a net made then is routed only if a later change marks it, here the legaliser moving one of its cells. These 29 gates kept their first places, so their nets were never routed. The stage must mark every net that it made or changed once the router's session has started, for example by connecting a pin of each again. Both must be fixed in the stage before release 1.2 can be signed off: placement of the copied cones near their loads (room made in the channel), repair again on extracted wires after the first repair's routing, and the routing of every new net checked before the fill.
 
 Not done
 --------
