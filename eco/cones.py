@@ -296,6 +296,14 @@ def main():
 
     old_ends = endpoints(old)
     new_ends = endpoints(new)
+
+    # the layout's clones of a cell (NAME_copyN) take that cell's inputs
+    clones = defaultdict(list)
+    for name, pin in old_ends:
+        match = re.fullmatch(r"(.+)_copy\d+", name)
+        if match:
+            clones[(match.group(1), pin)].append((name, pin))
+
     changed = []
     added = []
     for key, net in sorted(new_ends.items()):
@@ -311,8 +319,9 @@ def main():
             continue
         if key[1] == "RESET_B":
             continue
-        if new.value(net) != old.value(old_ends[key]):
-            changed.append(key)
+        for copy in [key] + clones.get(key, []):
+            if new.value(net) != old.value(old_ends[copy]):
+                changed.append(copy)
     new_registers = sorted({name for name, pin in added})
     gone = sorted({name for name, pin in old_ends if name != "port" and name not in new.netlist["instances"]
                    and not name.startswith("spare_") and not re.search(r"_copy\d+$", name)})
@@ -386,7 +395,8 @@ def main():
     reconnect = []
     for name, pin in changed:
         near = locations.get(name)
-        source = copy_net(new_ends[(name, pin)], near)
+        original = re.sub(r"_copy\d+$", "", name) if (name, pin) not in new_ends else name
+        source = copy_net(new_ends[(original, pin)], near)
         reconnect.append((name, pin, source))
     register_pins = []
     for name in new_registers:
