@@ -97,7 +97,14 @@ Later in the same run (by 23:51):
                       row sum 5607, saturated 1, edge 1
    FAIL  frozen       listed: 1 frozen.except names that match no change: FILLER_*
 
-The gate-level failure is the worst finding: the resynthesized netlist passes every run, but the ECO's final netlist adds peak A's row-9 run twice in the ``flush_row_end`` part of ``merges_flush`` (758 pixels for 509), the case of a flush four cycles behind its record with no flush between. Its cause was found after the run. The base flow cloned the issue stage's clock gate (``u_record_engine.u_issue_gate.u_cell_copy1``), and ``eco/cones.py`` compares inputs by instance name, so the clone, which the new netlist does not have, was neither compared nor reconnected. In the ECO's database the original gate's enable is the new ``slot_start`` (net ``eco_logic_493_y``), while the clone's enable is still release 1.1's (net ``net25326``, through the old buffer ``wire25351``, which the sweep kept because the clone still loads it). The issue registers behind the clone therefore load one cycle late where the patch removed the wait. A run of ``eco/cones.py`` with 65,536 vectors in place of 8,192 gave the same edits, so no reused net was found wrong by more vectors. The cone copy must treat a ``_copyN`` clone's inputs as its original's. The clock leaves that took the 64 new registers each now drive eight sinks over the record channel and exceed the clock slew limit, so they need buffers of their own. The final stage's fill came back with the same names at the same places, so ``FILLER_*`` must leave the ``[frozen]`` exceptions.
+The gate-level failure is the worst finding: the resynthesized netlist passes every run, but the ECO's final netlist adds peak A's row-9 run twice in the ``flush_row_end`` part of ``merges_flush`` (758 pixels for 509), the case of a flush four cycles behind its record with no flush between. Its cause was found after the run. The base flow cloned the issue stage's clock gate (``u_record_engine.u_issue_gate.u_cell_copy1``), and ``eco/cones.py`` compares inputs by instance name, so the clone, which the new netlist does not have, was neither compared nor reconnected. In the ECO's database the original gate's enable is the new ``slot_start`` (net ``eco_logic_493_y``), while the clone's enable is still release 1.1's (net ``net25326``, through the old buffer ``wire25351``, which the sweep kept because the clone still loads it). The issue registers behind the clone therefore load one cycle late where the patch removed the wait. A run of ``eco/cones.py`` with 65,536 vectors in place of 8,192 gave the same edits, so no reused net was found wrong by more vectors. The cone copy must treat a ``_copyN`` clone's inputs as its original's. Sign-off's equivalence check, which ended at 23:54, agrees:
+
+.. code-block:: text
+
+   FAIL  equiv        registers: 42 of 9771 registers' next states differ from the synthesised netlist:
+                      u_record_engine.issue_column_sum[16]_reg, ... and 37 more
+
+The 42 are all issue-stage registers (``issue_column_sum`` 12, ``issue_intensity`` 13, ``issue_count`` 9, ``issue_flags`` 8), the ones behind the clone, and every other register's next state was proved equal. Commit ac4fa05 makes the cone copy update clones, which then reports 84 changed inputs with the clone's enable among them, and still none for release 1.1 against itself. It was not yet tried in a layout. The clock leaves that took the 64 new registers each now drive eight sinks over the record channel and exceed the clock slew limit, so they need buffers of their own. The final stage's fill came back with the same names at the same places, so ``FILLER_*`` must leave the ``[frozen]`` exceptions.
 
 Release 1.2's database therefore misses setup by 2.44 ns and has 29 of the patch's nets without complete wires. The worst path runs through the buffered ``use_read`` select (a ``sg13g2_buf_2`` driving 267 fF at 0.70 ns of slew), a chain of 19 copied gates, and a last ``sg13g2_o21ai_1`` that drives 145 fF to ``carry_low_reg`` (1.40 ns of slew, 1.10 ns). Repair saw 0.000 ns because the nets that it changed had no extracted wires and were timed with the wire-load model (EST-0027), and the copied gates stand up to 283 um from the logic they connect, where the channel had free sites. The 29 nets have neither wires nor routing guides in the final database. Each joins a copied gate to the input it now drives (for example ``eco_logic_491_y`` to ``u_record_engine.queue_read[1]_reg/D``). They were made before the global router's incremental session started, which was moved there to avoid its crash, and a net made then is routed only if a later change marks it, here the legaliser moving one of its cells. These 29 gates kept their first places, so their nets were never routed. The stage must mark every net that it made or changed once the router's session has started, for example by connecting a pin of each again. Both must be fixed in the stage before release 1.2 can be signed off: placement of the copied cones near their loads (room made in the channel), repair again on extracted wires after the first repair's routing, and the routing of every new net checked before the fill.
 
