@@ -104,7 +104,17 @@ The gate-level failure is the worst finding: the resynthesized netlist passes ev
    FAIL  equiv        registers: 42 of 9771 registers' next states differ from the synthesised netlist:
                       u_record_engine.issue_column_sum[16]_reg, ... and 37 more
 
-The 42 are all issue-stage registers (``issue_column_sum`` 12, ``issue_intensity`` 13, ``issue_count`` 9, ``issue_flags`` 8), the ones behind the clone, and every other register's next state was proved equal. Commit ac4fa05 makes the cone copy update clones, which then reports 84 changed inputs with the clone's enable among them, and still none for release 1.1 against itself. It was not yet tried in a layout. The clock leaves that took the 64 new registers each now drive eight sinks over the record channel and exceed the clock slew limit, so they need buffers of their own. The final stage's fill came back with the same names at the same places, so ``FILLER_*`` must leave the ``[frozen]`` exceptions.
+The 42 are all issue-stage registers (``issue_column_sum`` 12, ``issue_intensity`` 13, ``issue_count`` 9, ``issue_flags`` 8), the ones behind the clone, and every other register's next state was proved equal. Commit ac4fa05 makes the cone copy update clones, which then reports 84 changed inputs with the clone's enable among them, and still none for release 1.1 against itself. It was not yet tried in a layout. By 00:19 the run had also ended these checks:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items
+   FAIL  rtl          42 of 10099 registers' next states differ from the RTL (the same issue registers)
+   FAIL  lvs          29 opens: eco_logic_183_y is in 2 pieces, the smallest with
+                      u_record_engine.carry_low_sum[16]_reg/D ... and 24 more
+   FAIL  routing      29 of 80337 signal nets open (the same 29 nets)
+
+DRC had not ended. The clock leaves that took the 64 new registers each now drive eight sinks over the record channel and exceed the clock slew limit, so they need buffers of their own. The final stage's fill came back with the same names at the same places, so ``FILLER_*`` must leave the ``[frozen]`` exceptions.
 
 Release 1.2's database therefore misses setup by 2.44 ns and has 29 of the patch's nets without complete wires. The worst path runs through the buffered ``use_read`` select (a ``sg13g2_buf_2`` driving 267 fF at 0.70 ns of slew), a chain of 19 copied gates, and a last ``sg13g2_o21ai_1`` that drives 145 fF to ``carry_low_reg`` (1.40 ns of slew, 1.10 ns). Repair saw 0.000 ns because the nets that it changed had no extracted wires and were timed with the wire-load model (EST-0027), and the copied gates stand up to 283 um from the logic they connect, where the channel had free sites. The 29 nets have neither wires nor routing guides in the final database. Each joins a copied gate to the input it now drives (for example ``eco_logic_491_y`` to ``u_record_engine.queue_read[1]_reg/D``). They were made before the global router's incremental session started, which was moved there to avoid its crash, and a net made then is routed only if a later change marks it, here the legaliser moving one of its cells. These 29 gates kept their first places, so their nets were never routed. The stage must mark every net that it made or changed once the router's session has started, for example by connecting a pin of each again. Both must be fixed in the stage before release 1.2 can be signed off: placement of the copied cones near their loads (room made in the channel), repair again on extracted wires after the first repair's routing, and the routing of every new net checked before the fill.
 

@@ -65,7 +65,7 @@ Closed in R15, the clean build of the 1.1 base layers, with SIGNOFF PASS in its 
 
 Open:
 
-- Release 1.2 is not signed off. R17's database was made by the committed ECO stage, and its sign-off run (`signoff/whithorn_pkf_eco.toml`, started before the ECO's views were built, so its `[[rebuilt]]` check errs) fails setup at the slow corner by 2.44 ns on 27 endpoints of the record adder, finds 29 of the patch's nets without complete wires, clock slew of 253 ps on the leaves that took the new registers, and a gate-level failure of the final netlist in the `flush_row_end` part of `merges_flush` (a run added twice), because the cone copy left a clone of the issue stage's clock gate, made by the base flow, on release 1.1's enable; equivalence names the 42 issue registers behind it and proves every other register. Eighteen checks had passed by 23:51 (lock, design, bench, size, placement, structure, antenna, coverage, crossings, grid, electrical, mutants, corners, macros, exceptions, constrained, sdc, power), and DRC and LVS had not ended (`runs/r17_flush_queue_eco.rst`). The stage needs the clock-gate clones updated with their originals, the copied cones placed near their loads, buffered clock leaves, every new net routed, and a second repair on extracted wires; and the one uninterrupted `make signoff` that rebuilds release 1.1 and the ECO and signs off both has not run. The views of release 1.2 (`views/eco/`), its release record and its tag wait for that run.
+- Release 1.2 is not signed off. R17's database was made by the committed ECO stage, and its sign-off run (`signoff/whithorn_pkf_eco.toml`, started before the ECO's views were built, so its `[[rebuilt]]` check errs) fails setup at the slow corner by 2.44 ns on 27 endpoints of the record adder, finds 29 of the patch's nets without complete wires, clock slew of 253 ps on the leaves that took the new registers, and a gate-level failure of the final netlist in the `flush_row_end` part of `merges_flush` (a run added twice), because the cone copy left a clone of the issue stage's clock gate, made by the base flow, on release 1.1's enable; equivalence names the 42 issue registers behind it and proves every other register. Nineteen checks had passed by 00:19 (ir, lock, design, bench, size, placement, structure, antenna, coverage, crossings, grid, electrical, mutants, corners, macros, exceptions, constrained, sdc, power), IR drop passes, the RTL match fails on the same 42 registers, LVS and the routing check find the same 29 open nets, and DRC had not ended (`runs/r17_flush_queue_eco.rst`). The stage needs the clock-gate clones updated with their originals, the copied cones placed near their loads, buffered clock leaves, every new net routed, and a second repair on extracted wires; and the one uninterrupted `make signoff` that rebuilds release 1.1 and the ECO and signs off both has not run. The views of release 1.2 (`views/eco/`), its release record and its tag wait for that run.
 - The ECO's detailed routing goes over the whole die in every pass, from a first pass with 4,295 violations on release 1.1's wires read back from its database, and each antenna repair round costs another such pass. The stage took 2 h 29 min with 8 threads, and the wire grew by 4.3%, so wires of nets that the patch did not touch moved too.
 - The ECO's own targets (cells added, removed and moved, nets rerouted) are not yet set in its configuration, for want of a sign-off run that shows how the `[frozen]` figures count fill.
 - The arrival rule that the queue bound rests on is bounded-checked on the labeler to 270 cycles with 16 labels, not proved. The proofs do not cover the sums formed from the operands, emission reads against flush writes, a reset in mid-traffic or scan (specification, Verification).
