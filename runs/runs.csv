@@ -41,3 +41,4 @@ R15,5266188,release,0.160,,0.018,0,0,1454309,"signoff run --release on R15's dat
 R16,37d49fd,RTL,,,,,,,"flush-queue erratum on release 1.1's RTL: flush_pairs 2 overflows and peak A column sum 1526 for 1518; flush_pairs_long 9 overflows; unit bench 9 overflows from cycle 816, 21 failures; proof of the queue bound fails at cycle 15"
 R16,37d49fd,RTL,,,,,,,"patched RTL: both cases and the unit bench pass (queue at most 2 deep), queue bound of 3 and record order proved by induction, arrival rule bounded to 270 cycles"
 R17,7006a0d,eco,0.000,,0.030,0,0,,"functional ECO on R15's final.odb: 83 changed inputs, 132 new registers, 556 gates copied, 418 removed, 143 from repair; wire 3.992 m; flow's extraction and estimates; sign-off started, no verdict at this commit"
+R17,7006a0d,sign-off,-2.440,-14.15,,,,,"signoff run of the ECO configuration on R17's database, partial at 00:19: setup -2.44 ns on 27 endpoints; equiv and rtl fail on 42 issue registers behind a cloned clock gate left on 1.1's enable; LVS and routing find 29 open nets; clock slew 253 ps; rebuilt errs (views not built); 19 checks pass incl. ir and power; DRC not ended"
