@@ -178,6 +178,7 @@ foreach inst $new_cells {
     puts $report "added [$inst getName] [[$inst getMaster] getName]"
 }
 close $report
+set removed_reported [llength $removed]
 
 # New cells start at the centre of what they connect to, new cells
 # included, and the legaliser moves them to free sites.
@@ -249,6 +250,128 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# Register clones. The adder's selects, use_previous_first and
+# use_previous_second, each drive 64 mux inputs in two rows 400 um apart
+# and 800 um long, on both sides of u_ram_hi. In R18 the buffer tree of
+# use_previous_first took 1.12 ns from its register to the muxes (eight
+# sg13g2_buf_16 in series), and the path on to carry_low_sum missed setup
+# by 0.49 ns at sign-off; repair with a 0.5 ns margin on try e's final
+# database stopped 0.13 ns short with the tree in place. Each select
+# register is cloned: its buffer tree is taken out, its loads are split
+# into compact groups of up to 16, and each group is driven by a copy of
+# the register at its centre, with the same data input, on a leaf and a
+# reset net of its own tree. The group nearest the register stays on it.
+# Scan inputs stay on the register, so that the chains are unchanged.
+set clone_group 16
+set clones {}
+proc attachment_like {net pin} {
+    foreach attachment $::attachments {
+        lassign $attachment - other candidates
+        if {$other ne $pin} continue
+        foreach {name output} $candidates {
+            if {$name eq "port"} continue
+            if {[[[find_inst $name] findITerm $output] getNet] eq $net} {
+                return $candidates
+            }
+        }
+    }
+    error "eco: no new register's $pin shares the tree of [$net getName]"
+}
+proc clone_register {name} {
+    set inst [find_inst $name]
+    set q [[$inst findITerm Q] getNet]
+    set buffers {}
+    set sinks {}
+    set scan {}
+    set queue [list $q]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend buffers $load
+                lappend queue [[$load findITerm X] getNet]
+            } elseif {$master eq "sg13g2_antennanp"} {
+                lappend buffers $load
+            } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend scan $iterm
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm [concat $sinks $scan] {
+        $iterm disconnect
+    }
+    foreach load $buffers {
+        lappend ::removed "[$load getName] [[$load getMaster] getName]"
+        set output [$load findITerm X]
+        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        odb::dbInst_destroy $load
+        if {$net ne "NULL" && $net ne $q} {
+            odb::dbNet_destroy $net
+        }
+    }
+    foreach iterm $scan {
+        $iterm connect $q
+    }
+    set groups [split_sinks $sinks [expr {int(ceil([llength $sinks] / double($::clone_group)))}]]
+    lassign [$inst getLocation] x y
+    set home 0
+    set home_distance -1
+    set index 0
+    foreach group $groups {
+        lassign [centre $group] group_x group_y
+        set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+        if {$home_distance < 0 || $distance < $home_distance} {
+            set home $index
+            set home_distance $distance
+        }
+        incr index
+    }
+    set clock [attachment_like [[$inst findITerm CLK] getNet] CLK]
+    set reset [attachment_like [[$inst findITerm RESET_B] getNet] RESET_B]
+    set data [[$inst findITerm D] getNet]
+    set index 0
+    set copies 0
+    foreach group $groups {
+        if {$index == $home} {
+            set net $q
+        } else {
+            incr copies
+            set base [regsub {_reg$} $name ""]
+            set copy [odb::dbInst_create $::block [$inst getMaster] [db_name ${base}_clone${copies}_reg]]
+            $copy setLocation {*}[centre $group]
+            $copy setPlacementStatus PLACED
+            lappend ::new_cells $copy
+            lappend ::new_registers $copy
+            lappend ::clones [$copy getName]
+            [$copy findITerm D] connect $data
+            set net [odb::dbNet_create $::block [db_name ${base}_clone${copies}]]
+            [$copy findITerm Q] connect $net
+            lappend ::attachments [list $copy CLK $clock] [list $copy RESET_B $reset]
+        }
+        foreach iterm $group {
+            $iterm connect $net
+        }
+        incr index
+    }
+    eco_note "$name: [llength $buffers] buffers and diodes of its tree removed, [llength $sinks] loads in [llength $groups] groups, $copies clones"
+}
+foreach name {u_record_engine.use_previous_first_reg u_record_engine.use_previous_second_reg} {
+    clone_register $name
+}
+set report [open $out/reports/eco_cells.txt a]
+foreach line [lrange $removed $removed_reported end] {
+    puts $report "removed $line"
+}
+foreach name $clones {
+    puts $report "added $name clone"
+}
+close $report
+
 # Clock and reset of each new register: the nearest net of its tree that
 # feeds sinks only and has room under the fanout limit of 8. Diodes count,
 # and one place stays free for a diode that antenna repair may add: a leaf
@@ -276,6 +399,13 @@ proc leaf {net} {
     }
     return 1
 }
+# A clock leaf takes a new register only within 60 um of the leaf's
+# driver. In R18, where the nearest leaf with room was taken at any
+# distance, 62 registers went more than 60 um from their leaf's driver (up
+# to 919 um), and 65 clock pins had slews of up to 347 ps against 150 ps.
+# Registers with no such leaf get new leaves of their own below.
+set leaf_reach 60
+set orphans {}
 foreach attachment $attachments {
     lassign $attachment inst pin candidates
     lassign [$inst getLocation] x y
@@ -312,6 +442,7 @@ foreach attachment $attachments {
             if {$pin eq "CLK" && ![leaf $net]} continue
             lassign [$driver getLocation] driver_x driver_y
             set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$pin eq "CLK" && $distance > $leaf_reach * $dbu} continue
             if {$best eq "" || $distance < $best_distance} {
                 set best $net
                 set best_distance $distance
@@ -319,12 +450,123 @@ foreach attachment $attachments {
         }
         if {$best ne ""} break
     }
+    if {$best eq "" && $pin eq "CLK"} {
+        dict lappend orphans $candidates [$inst findITerm $pin]
+        continue
+    }
     if {$best eq ""} {
         error "eco: no net with room for [$inst getName]/$pin"
     }
     [$inst findITerm $pin] connect $best
     eco_note "[$inst getName]/$pin on [$best getName], [expr {$best_distance / $dbu}] um from its driver"
 }
+
+# New leaves: the clock pins of each tree that found no leaf within reach
+# are split into compact groups of up to seven (room for a diode), each
+# behind a new buffer of the tree's leaf master at the group's centre. The
+# buffer hangs on the net of the level above the leaves whose driver is
+# nearest and that has room (below seven pins), so that its latency is that
+# of a leaf of the tree.
+set new_leaves 0
+dict for {candidates iterms} $orphans {
+    # the tree's leaves, and the nets that drive the input of a leaf's
+    # buffer: a net higher up (the delay chain at the root of clk, say)
+    # would give the new leaf another latency
+    set leaf_nets {}
+    set leaf_drivers {}
+    set others {}
+    foreach {name output} $candidates {
+        if {$name eq "port"} continue
+        set driver [find_inst $name]
+        set net [[$driver findITerm $output] getNet]
+        if {$net eq "NULL"} continue
+        if {[leaf $net]} {
+            lappend leaf_nets $net
+            dict set leaf_drivers $driver 1
+        } else {
+            lappend others [list $net $driver]
+        }
+    }
+    set upper_nets {}
+    foreach other $others {
+        foreach iterm [[lindex $other 0] getITerms] {
+            if {[$iterm isInputSignal] && [dict exists $leaf_drivers [$iterm getInst]]} {
+                lappend upper_nets $other
+                break
+            }
+        }
+    }
+    set leaf_master ""
+    foreach net $leaf_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf_master [[$iterm getInst] getMaster]
+            }
+        }
+    }
+    if {$leaf_master eq "" || ![llength $upper_nets]} {
+        error "eco: the tree of [[[lindex $iterms 0] getInst] getName] has no leaf or no level above its leaves"
+    }
+    foreach group [split_sinks $iterms [expr {int(ceil([llength $iterms] / 7.0))}]] {
+        lassign [centre $group] x y
+        set best ""
+        foreach upper $upper_nets {
+            lassign $upper net driver
+            if {[loads $net] >= 7} continue
+            lassign [$driver getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            # A tree whose upper nets are full (the update gate's two
+            # clock splits drive eight leaves each) gives the group's
+            # registers the nearest leaf with room, at any distance.
+            foreach iterm $group {
+                lassign [[$iterm getInst] getLocation] x y
+                set leaf_best ""
+                foreach limit {7 8} {
+                    foreach net $leaf_nets {
+                        if {[loads $net] >= $limit} continue
+                        foreach output [$net getITerms] {
+                            if {[$output isOutputSignal]} {
+                                lassign [[$output getInst] getLocation] driver_x driver_y
+                            }
+                        }
+                        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                        if {$leaf_best eq "" || $distance < $leaf_distance} {
+                            set leaf_best $net
+                            set leaf_distance $distance
+                        }
+                    }
+                    if {$leaf_best ne ""} break
+                }
+                if {$leaf_best eq ""} {
+                    error "eco: no leaf and no net above the leaves has room for [[$iterm getInst] getName]"
+                }
+                $iterm connect $leaf_best
+                eco_note "[[$iterm getInst] getName]/CLK on [$leaf_best getName], [expr {$leaf_distance / $dbu}] um from its driver: no net above the leaves has room"
+            }
+            continue
+        }
+        set buffer [odb::dbInst_create $block $leaf_master eco_leaf_$new_leaves]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend new_cells $buffer
+        set output [odb::dbNet_create $block eco_leaf_${new_leaves}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm X] connect $output
+        foreach iterm $group {
+            $iterm connect $output
+        }
+        eco_note "eco_leaf_$new_leaves ([$leaf_master getName]) for [llength $group] registers on [$best getName], [expr {$best_distance / $dbu}] um from its driver"
+        incr new_leaves
+    }
+}
+eco_note "$new_leaves new clock leaves"
 
 # Each new register goes into a scan chain just ahead of the nearest
 # register of the record engine, and takes that register's scan enable.

@@ -76,6 +76,11 @@ proc repair_timing_extracted {args} {
 # none, so that every cell of release 1.1 stays. A resized cell may move
 # when it is legalised.
 set_dont_use $flow_dont_use
+# Repair estimates the nets that it changes from their Steiner trees. On
+# R18's try e, the worst path read 0.55 ns better so estimated than
+# extracted on the same places (the loads of its stages 1.23 times lower),
+# so repair aims 0.3 ns above zero.
+set setup_margin 0.3
 set before [llength [$block getInsts]]
 lassign [measure "routed"] setup hold
 for {set round 1} {$round <= 3} {incr round} {
@@ -83,7 +88,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set masters_repair [masters]
     set pins_repair [net_pins]
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-    repair_timing_extracted -setup -skip_buffer_removal -skip_gate_cloning -verbose
+    repair_timing_extracted -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
     repair_timing_extracted -hold -hold_margin 0.03 -verbose
     legalise $masters_repair
     route $pins_repair 1
