@@ -8,9 +8,12 @@
 # a session of its own (eco/extract.tcl) on the database as routed, since
 # extract_parasitics drops the router's patch wires from the database that
 # it reads
-proc extract_corners {} {
+proc extract_corners {tag} {
     global out
     write_db $out/eco_extract.odb
+    # each round's routed database is kept, for the comparison of its
+    # extracted and estimated paths
+    file copy -force $out/eco_extract.odb $out/eco_extract_$tag.odb
     foreach at $::env(CORNERS) {
         file delete -force $out/eco_$at.spef
     }
@@ -45,8 +48,8 @@ proc extract_corners {} {
 }
 
 # worst setup and hold slack over the session's corners, reported
-proc measure {label} {
-    extract_corners
+proc measure {label tag} {
+    extract_corners $tag
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     eco_note "$label: worst setup slack [format %.3f $setup] ns, hold [format %.3f $hold] ns"
@@ -82,7 +85,7 @@ set_dont_use $flow_dont_use
 # so repair aims 0.3 ns above zero.
 set setup_margin 0.3
 set before [llength [$block getInsts]]
-lassign [measure "routed"] setup hold
+lassign [measure "routed" routed] setup hold
 for {set round 1} {$round <= 3} {incr round} {
     if {$round > 1 && $setup >= 0 && $hold >= 0} break
     set masters_repair [masters]
@@ -90,9 +93,14 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
     repair_timing_extracted -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
     repair_timing_extracted -hold -hold_margin 0.03 -verbose
+    # the repair's own view (extracted wires, and Steiner estimates for the
+    # nets that it changed) before legalisation, and its database
+    eco_note "repair round $round, as repaired: worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+    report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/eco_repaired_$round.rpt
+    write_db $out/eco_repaired_$round.odb
     legalise $masters_repair
     route $pins_repair 1
-    lassign [measure "repair round $round"] setup hold
+    lassign [measure "repair round $round" round$round] setup hold
 }
 eco_note "repair added [expr {[llength [$block getInsts]] - $before}] cells"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/eco_setup.rpt
