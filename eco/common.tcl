@@ -68,8 +68,10 @@ proc legalise {masters} {
     }
     make_room $movers
     set start {}
+    set orients {}
     foreach inst $movers {
         dict set start $inst [$inst getLocation]
+        dict set orients $inst [$inst getOrient]
     }
     detailed_placement
     # A cell of the database that repair sized up and that finds no free
@@ -85,6 +87,10 @@ proc legalise {masters} {
         lassign [$inst getLocation] x1 y1
         if {abs($x1 - $x0) + abs($y1 - $y0) <= 20 * $dbu} continue
         $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+        # with its orientation too: a cell flipped by the legaliser and put
+        # back in its old row meets the rails the wrong way round, which on
+        # try f shorted VDD to VSS on Metal1 and cut 97 supply pins off
+        $inst setOrient [dict get $orients $inst]
         $inst setLocation $x0 $y0
         $inst setPlacementStatus LOCKED
         dict unset start $inst

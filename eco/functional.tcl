@@ -264,6 +264,63 @@ foreach inst $new_cells {
 # Scan inputs stay on the register, so that the chains are unchanged.
 set clone_group 16
 set clones {}
+set clone_inverters 0
+# Sinks are split into bands where their rows lie more than 100 um apart
+# (the record SRAMs lie between the datapath's rows), and each band into
+# compact groups of up to SIZE. Splitting the whole spread at once cut it
+# across the rows: on try f a clone below u_ram_hi drove loads above it,
+# whose net the router took round the macro (0.233 pF against the estimate's
+# straight line, 1.4 ns in its register and 1.0 ns in the next buffer).
+proc split_banded {sinks size} {
+    set points {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] - x y
+        lappend points [list $iterm $y]
+    }
+    set gap [expr {100 * [$::block getDbUnitsPerMicron]}]
+    set bands {}
+    set band {}
+    set last ""
+    foreach point [lsort -integer -index 1 $points] {
+        lassign $point iterm y
+        if {$last ne "" && $y - $last > $gap} {
+            lappend bands $band
+            set band {}
+        }
+        lappend band $iterm
+        set last $y
+    }
+    lappend bands $band
+    set groups {}
+    foreach band $bands {
+        foreach group [split_sinks $band [expr {int(ceil([llength $band] / double($size)))}]] {
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+# banded groups of up to SIZE, halved until each lies within REACH um of
+# its centre
+proc split_compact {sinks size reach} {
+    set limit [expr {$reach * [$::block getDbUnitsPerMicron]}]
+    set result {}
+    set queue [split_banded $sinks $size]
+    while {[llength $queue]} {
+        set queue [lassign $queue group]
+        lassign [centre $group] x y
+        set spread 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] - pin_x pin_y
+            set spread [expr {max($spread, abs($pin_x - $x) + abs($pin_y - $y))}]
+        }
+        if {$spread <= $limit || [llength $group] == 1} {
+            lappend result $group
+        } else {
+            lappend queue {*}[split_sinks $group 2]
+        }
+    }
+    return $result
+}
 proc attachment_like {net pin} {
     foreach attachment $::attachments {
         lassign $attachment - other candidates
@@ -277,28 +334,48 @@ proc attachment_like {net pin} {
     }
     error "eco: no new register's $pin shares the tree of [$net getName]"
 }
+proc own_attachment {inst pin} {
+    foreach attachment $::attachments {
+        lassign $attachment other other_pin candidates
+        if {$other eq $inst && $other_pin eq $pin} {
+            return $candidates
+        }
+    }
+    error "eco: [$inst getName]/$pin has no attachment"
+}
 proc clone_register {name} {
     set inst [find_inst $name]
     set q [[$inst findITerm Q] getNet]
     set buffers {}
     set sinks {}
+    set inverted {}
     set scan {}
-    set queue [list $q]
+    # the tree's buffers and inverters, with the sense of each net
+    set queue [list $q 0]
     while {[llength $queue]} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue net sense]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set load [$iterm getInst]
             set master [[$load getMaster] getName]
             if {[string match sg13g2_buf_* $master]} {
                 lappend buffers $load
-                lappend queue [[$load findITerm X] getNet]
+                lappend queue [[$load findITerm X] getNet] $sense
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend buffers $load
+                lappend queue [[$load findITerm Y] getNet] [expr {!$sense}]
             } elseif {$master eq "sg13g2_antennanp"} {
                 lappend buffers $load
             } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+                if {$sense} {
+                    error "eco: [$load getName]/SCD takes $name inverted"
+                }
                 lappend scan $iterm
             } else {
                 lappend sinks $iterm
+                if {$sense} {
+                    dict set inverted $iterm 1
+                }
             }
         }
     }
@@ -308,6 +385,9 @@ proc clone_register {name} {
     foreach load $buffers {
         lappend ::removed "[$load getName] [[$load getMaster] getName]"
         set output [$load findITerm X]
+        if {$output eq "NULL"} {
+            set output [$load findITerm Y]
+        }
         set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
         odb::dbInst_destroy $load
         if {$net ne "NULL" && $net ne $q} {
@@ -317,7 +397,7 @@ proc clone_register {name} {
     foreach iterm $scan {
         $iterm connect $q
     }
-    set groups [split_sinks $sinks [expr {int(ceil([llength $sinks] / double($::clone_group)))}]]
+    set groups [split_banded $sinks $::clone_group]
     lassign [$inst getLocation] x y
     set home 0
     set home_distance -1
@@ -331,8 +411,14 @@ proc clone_register {name} {
         }
         incr index
     }
-    set clock [attachment_like [[$inst findITerm CLK] getNet] CLK]
-    set reset [attachment_like [[$inst findITerm RESET_B] getNet] RESET_B]
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+        # a register of the patch, not yet on its trees: its own candidates
+        set clock [own_attachment $inst CLK]
+        set reset [own_attachment $inst RESET_B]
+    } else {
+        set clock [attachment_like [[$inst findITerm CLK] getNet] CLK]
+        set reset [attachment_like [[$inst findITerm RESET_B] getNet] RESET_B]
+    }
     set data [[$inst findITerm D] getNet]
     set index 0
     set copies 0
@@ -353,15 +439,41 @@ proc clone_register {name} {
             [$copy findITerm Q] connect $net
             lappend ::attachments [list $copy CLK $clock] [list $copy RESET_B $reset]
         }
+        # loads that took the select inverted get an inverter of their own
+        # beside the group's register
+        set negative [lmap iterm $group {expr {[dict exists $inverted $iterm] ? $iterm : [continue]}}]
+        if {[llength $negative]} {
+            set base [regsub {_reg$} $name ""]
+            set inverter [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_inv_2] [db_name ${base}_inv$index]]
+            $inverter setLocation {*}[centre $negative]
+            $inverter setPlacementStatus PLACED
+            lappend ::new_cells $inverter
+            [$inverter findITerm A] connect $net
+            set inverted_net [odb::dbNet_create $::block [db_name ${base}_inv${index}_out]]
+            [$inverter findITerm Y] connect $inverted_net
+            foreach iterm $negative {
+                $iterm connect $inverted_net
+            }
+            incr ::clone_inverters
+        }
         foreach iterm $group {
-            $iterm connect $net
+            if {![dict exists $inverted $iterm]} {
+                $iterm connect $net
+            }
         }
         incr index
     }
-    eco_note "$name: [llength $buffers] buffers and diodes of its tree removed, [llength $sinks] loads in [llength $groups] groups, $copies clones"
+    eco_note "$name: [llength $buffers] buffers, inverters and diodes of its tree removed, [llength $sinks] loads ([dict size $inverted] inverted) in [llength $groups] groups, $copies clones"
 }
-foreach name {u_record_engine.use_previous_first_reg u_record_engine.use_previous_second_reg} {
+foreach name {u_record_engine.use_read_reg u_record_engine.use_previous_first_reg u_record_engine.use_previous_second_reg
+               u_record_engine.use_older_first_reg u_record_engine.use_older_second_reg
+               u_record_engine.add_flush_first_reg u_record_engine.add_flush_second_reg
+               u_record_engine.add_sum_first_reg u_record_engine.add_sum_second_reg} {
     clone_register $name
+}
+set early_registers {}
+foreach name [concat $clones {u_record_engine.use_older_first_reg u_record_engine.use_older_second_reg}] {
+    dict set early_registers [find_inst $name] 1
 }
 set report [open $out/reports/eco_cells.txt a]
 foreach line [lrange $removed $removed_reported end] {
@@ -371,6 +483,19 @@ foreach name $clones {
     puts $report "added $name clone"
 }
 close $report
+
+# The fill of the final stage gives way to the new cells and is put back
+# once the layout is routed.
+set fill {}
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        lappend fill $inst
+    }
+}
+foreach inst $fill {
+    odb::dbInst_destroy $inst
+}
+eco_note "[llength $fill] fill cells taken out"
 
 # Clock and reset of each new register: the nearest net of its tree that
 # feeds sinks only and has room under the fanout limit of 8. Diodes count,
@@ -405,9 +530,94 @@ proc leaf {net} {
 # to 919 um), and 65 clock pins had slews of up to 347 ps against 150 ps.
 # Registers with no such leaf get new leaves of their own below.
 set leaf_reach 60
+# Early leaves. The adder's selects launch from the register tree, whose
+# leaves reach the registers about 0.3 ns later than the record engine's
+# clock gates reach the adder's capture registers (2.8 against 2.5 ns at
+# the slow corner on try f, as placed): the paths from the selects lose that
+# difference. The selects' copies and the patch's two selects therefore
+# take new leaves on a net of their tree that, with a leaf's delay (taken
+# as 0.25 ns), reaches them at most 0.35 ns before the capture register's
+# clock and not later, if its driver lies within 150 um of the group; of
+# those, the latest is taken. Hold repair mends the short paths. Registers with
+# no such net go to the leaves below like the others.
+set early_leaves 0
+set early_done {}
+set early_pins {}
+foreach attachment $attachments {
+    lassign $attachment inst pin candidates
+    if {$pin eq "CLK" && [dict exists $early_registers $inst]} {
+        dict lappend early_pins $candidates [$inst findITerm $pin]
+    }
+}
+if {[dict size $early_pins]} {
+    estimate_parasitics -placement
+    set capture [get_property [get_pins u_record_engine.carry_low_reg/CLK] arrival_max_rise]
+    set leaf_delay 0.25
+    dict for {candidates iterms} $early_pins {
+        set leaf_master ""
+        set trunks {}
+        foreach {name output} $candidates {
+            if {$name eq "port"} continue
+            set driver [find_inst $name]
+            set net [[$driver findITerm $output] getNet]
+            if {$net eq "NULL"} continue
+            if {[leaf $net]} {
+                set leaf_master [$driver getMaster]
+            } else {
+                lappend trunks [list $net $driver $output]
+            }
+        }
+        if {$leaf_master eq ""} continue
+        # only nets driven as strongly as a leaf
+        set trunks [lmap trunk $trunks {
+            lassign $trunk net driver output
+            if {[[$driver getMaster] getWidth] < [$leaf_master getWidth]} continue
+            list $net $driver [get_property [get_pins [$driver getName]/$output] arrival_max_rise]
+        }]
+        foreach group [split_compact $iterms 7 80] {
+            lassign [centre $group] x y
+            set chosen ""
+            foreach trunk $trunks {
+                lassign $trunk net driver arrival
+                if {[loads $net] >= 7 || $arrival + $leaf_delay > $capture + 0.02 || $arrival + $leaf_delay < $capture - 0.35} continue
+                lassign [$driver getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$distance > 150 * $dbu} continue
+                if {$chosen eq "" || $arrival > $chosen_arrival} {
+                    set chosen $trunk
+                    set chosen_arrival $arrival
+                    set chosen_distance $distance
+                }
+            }
+            if {$chosen eq ""} {
+                eco_note "no early leaf within 150 um for [llength $group] registers at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um"
+                continue
+            }
+            lassign $chosen net driver arrival
+            set buffer [odb::dbInst_create $block $leaf_master eco_leaf_early_$early_leaves]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend new_cells $buffer
+            set output [odb::dbNet_create $block eco_leaf_early_${early_leaves}_out]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            foreach iterm $group {
+                $iterm connect $output
+                dict set early_done [$iterm getInst] 1
+            }
+            eco_note "eco_leaf_early_$early_leaves for [llength $group] registers on [$net getName] (arrival [format %.3f $arrival] ns, capture [format %.3f $capture] ns), [expr {$chosen_distance / $dbu}] um from its driver"
+            incr early_leaves
+        }
+    }
+}
+
 set orphans {}
 foreach attachment $attachments {
     lassign $attachment inst pin candidates
+    if {$pin eq "CLK" && [dict exists $early_done $inst]} {
+        continue
+    }
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 0
@@ -425,7 +635,19 @@ foreach attachment $attachments {
         }
         lassign [[dict get $twins $inst] getLocation] twin_x twin_y
         set near [expr {abs($twin_x - $x) + abs($twin_y - $y) < 40 * $dbu}]
-        if {$allowed && $near && [loads $net] < 7 && ($pin ne "CLK" || [leaf $net])} {
+        # a leaf, as below, only within reach of its driver: on try f the
+        # leaves of the gated trees, whose buffers lie north of u_ram_hi,
+        # took the twins' copies south of it, and 30 clock pins reached 222 ps
+        set reach 1
+        if {$pin eq "CLK"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] driver_x driver_y
+                    set reach [expr {abs($driver_x - $x) + abs($driver_y - $y) <= $leaf_reach * $dbu}]
+                }
+            }
+        }
+        if {$allowed && $near && $reach && [loads $net] < 7 && ($pin ne "CLK" || [leaf $net])} {
             [$inst findITerm $pin] connect $net
             eco_note "[$inst getName]/$pin on [$net getName], the net of its twin"
             continue
@@ -507,7 +729,7 @@ dict for {candidates iterms} $orphans {
     if {$leaf_master eq "" || ![llength $upper_nets]} {
         error "eco: the tree of [[[lindex $iterms 0] getInst] getName] has no leaf or no level above its leaves"
     }
-    foreach group [split_sinks $iterms [expr {int(ceil([llength $iterms] / 7.0))}]] {
+    foreach group [split_banded $iterms 7] {
         lassign [centre $group] x y
         set best ""
         foreach upper $upper_nets {
@@ -568,6 +790,7 @@ dict for {candidates iterms} $orphans {
 }
 eco_note "$new_leaves new clock leaves"
 
+
 # Each new register goes into a scan chain just ahead of the nearest
 # register of the record engine, and takes that register's scan enable.
 set taken {}
@@ -601,18 +824,8 @@ eco_note "[llength $new_registers] registers put into the scan chains"
 global_connect
 check_supplies
 
-# Only new cells move. The fill of the final stage gives way and is put
-# back once the layout is routed.
-set fill {}
-foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-        lappend fill $inst
-    }
-}
-foreach inst $fill {
-    odb::dbInst_destroy $inst
-}
-eco_note "[llength $fill] fill cells taken out"
+# Only new cells move; the fill of the final stage, taken out above, is
+# put back once the layout is routed.
 legalise $masters_before
 
 if {[info exists ::env(ECO_PLACE_ONLY)]} {

@@ -1,7 +1,7 @@
 # Timing repair on the extracted wires, in the routing session of
 # eco/functional.tcl. A round extracts, repairs setup and hold, legalises
 # and routes the changed nets with antenna repair; a further round, up to
-# three, runs only if the extraction after the last still reads a miss.
+# five, runs only if the extraction after the last still reads a miss.
 # Then fill.
 
 # one extraction, scaled as sign-off scales it for each corner in turn, in
@@ -79,6 +79,16 @@ proc repair_timing_extracted {args} {
 # none, so that every cell of release 1.1 stays. A resized cell may move
 # when it is legalised.
 set_dont_use $flow_dont_use
+# Registers keep their size: a resized register changes the pins of its
+# clock leaf, which is then routed again, and on try f such leaves reached
+# 182 ps of clock slew against 150 ps.
+set held_registers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_registers $inst
+    }
+}
 # Repair estimates the nets that it changes from their Steiner trees. On
 # R18's try e, the worst path read 0.55 ns better so estimated than
 # extracted on the same places (the loads of its stages 1.23 times lower),
@@ -86,7 +96,7 @@ set_dont_use $flow_dont_use
 set setup_margin 0.3
 set before [llength [$block getInsts]]
 lassign [measure "routed" routed] setup hold
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     if {$round > 1 && $setup >= 0 && $hold >= 0} break
     set masters_repair [masters]
     set pins_repair [net_pins]
@@ -101,6 +111,9 @@ for {set round 1} {$round <= 3} {incr round} {
     legalise $masters_repair
     route $pins_repair 1
     lassign [measure "repair round $round" round$round] setup hold
+}
+foreach inst $held_registers {
+    $inst setDoNotTouch 0
 }
 eco_note "repair added [expr {[llength [$block getInsts]] - $before}] cells"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/eco_setup.rpt
