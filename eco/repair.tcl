@@ -79,16 +79,20 @@ proc repair_timing_extracted {args} {
 # none, so that every cell of release 1.1 stays. A resized cell may move
 # when it is legalised.
 set_dont_use $flow_dont_use
-# Registers keep their size: a resized register changes the pins of its
-# clock leaf, which is then routed again, and on try f such leaves reached
-# 182 ps of clock slew against 150 ps.
-set held_registers {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_registers $inst
+# Registers and clock gates keep their size: a resized register changes
+# the pins of its clock leaf, which is then routed again, and on try f such
+# leaves reached 182 ps of clock slew against 150 ps. Their masters are
+# barred from repair (dont_touch on the cells would bar buffers at their
+# pins too, RSZ-3006).
+set sequential_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isSequential]} {
+            lappend sequential_masters [$master getName]
+        }
     }
 }
+set_dont_use [concat $flow_dont_use $sequential_masters]
 # Repair estimates the nets that it changes from their Steiner trees. On
 # R18's try e, the worst path read 0.55 ns better so estimated than
 # extracted on the same places (the loads of its stages 1.23 times lower),
@@ -111,9 +115,6 @@ for {set round 1} {$round <= 5} {incr round} {
     legalise $masters_repair
     route $pins_repair 1
     lassign [measure "repair round $round" round$round] setup hold
-}
-foreach inst $held_registers {
-    $inst setDoNotTouch 0
 }
 eco_note "repair added [expr {[llength [$block getInsts]] - $before}] cells"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/eco_setup.rpt
