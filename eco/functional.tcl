@@ -497,6 +497,14 @@ foreach inst $fill {
 }
 eco_note "[llength $fill] fill cells taken out"
 
+# The new cells are legalised before their clocks are chosen, so that the
+# leaves and their groups follow the places that the cells keep: on try i
+# the legaliser took copies of the selects up to 300 um from the early leaf
+# chosen at their first places, and 13 clock pins reached 216 ps of slew.
+global_connect
+legalise $masters_before
+set masters_placed [masters]
+
 # Clock and reset of each new register: the nearest net of its tree that
 # feeds sinks only and has room under the fanout limit of 8. Diodes count,
 # and one place stays free for a diode that antenna repair may add: a leaf
@@ -824,9 +832,9 @@ eco_note "[llength $new_registers] registers put into the scan chains"
 global_connect
 check_supplies
 
-# Only new cells move; the fill of the final stage, taken out above, is
-# put back once the layout is routed.
-legalise $masters_before
+# Only the new clock leaves move now; the fill of the final stage, taken out
+# above, is put back once the layout is routed.
+legalise $masters_placed
 
 if {[info exists ::env(ECO_PLACE_ONLY)]} {
     write_db $out/eco_placed.odb

@@ -93,12 +93,24 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 set_dont_use [concat $flow_dont_use $sequential_masters]
-# Repair estimates the nets that it changes from their Steiner trees. On
-# R18's try e, the worst path read 0.55 ns better so estimated than
-# extracted on the same places (the loads of its stages 1.23 times lower),
-# so repair aims 0.3 ns above zero.
-set setup_margin 0.3
-set before [llength [$block getInsts]]
+# Repair aims 0.5 ns above zero. On R19's try i, repair ended each round
+# 0.2 to 0.3 ns above zero on its own view, and the extraction after the
+# round read 0.2 to 0.7 ns lower: the legaliser moved the cells that repair
+# added, and put back at their old size the four resized cells that found no
+# site within 20 um in each of rounds 2 to 5, so that round 5 ended at
+# -0.012 ns.
+set setup_margin 0.5
+# cells other than decap, which repair's legalisation takes out to make room
+proc logic_count {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![string match decap_* [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+set before [logic_count]
 lassign [measure "routed" routed] setup hold
 for {set round 1} {$round <= 5} {incr round} {
     if {$round > 1 && $setup >= 0 && $hold >= 0} break
@@ -116,7 +128,7 @@ for {set round 1} {$round <= 5} {incr round} {
     route $pins_repair 1
     lassign [measure "repair round $round" round$round] setup hold
 }
-eco_note "repair added [expr {[llength [$block getInsts]] - $before}] cells"
+eco_note "repair added [expr {[logic_count] - $before}] cells other than decap"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/eco_setup.rpt
 report_checks -path_delay min -fields {slew cap fanout} -digits 3 > $reports/eco_hold.rpt
 
