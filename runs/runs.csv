@@ -48,3 +48,10 @@ R18,58ebc6d,eco,-0.841,,0.026,0,0,,"ECO try b: global route of every net without
 R18,fa1ea9b,eco,-0.619,,0.019,0,0,,"ECO try d: rounds 1 and 2 -0.955 and -0.619 ns on the session's extraction; stopped in round 3"
 R18,c933b16,eco,-0.829,,0.031,0,0,,"ECO try e: three repair rounds -1.116, -1.141, -0.829 ns on the session's extraction; 0 router violations, 0 antenna nets; wire 3.969 m; worst path use_previous_first_reg to carry_low_sum[12]"
 R18,c933b16,sign-off,-0.493,-3.42,0.030,,77687,1467770,"signoff run of the ECO configuration on try e's database: SIGNOFF FAIL, 26 passed (equiv, rtl, lvs, gatesim, electrical, ir pass); setup -0.493 ns on 10 carry_low endpoints; clock slew 347 ps; frozen lists decap; minimum-area errors from dropped patch wires (routing 19,360, DRC 77,682 plus 5 M2.b)"
+R19,cdf4723,sign-off,0.160,,0.018,,0,1454309,"clean make signoff from an empty build folder, release 1.1 part: SIGNOFF PASS, 31 passed, record 17 of 17, every recorded figure equal to R15's; own checks pass"
+R19,cdf4723,eco,-0.509,,0.007,0,0,,"ECO try f (da05dce's stage) in the clean make signoff: routed -4.150 ns, rounds 1 to 3 -1.238, -0.835, -0.509 ns on the session's extraction"
+R19,cdf4723,sign-off,-0.509,-4.41,0.007,,635,1466668,"ECO try f sign-off: SIGNOFF FAIL, 22 passed; setup as the session read it; VDD-VSS short, 97 supply pins cut off and NWell/pSD errors from cells put back flipped; clock slew 222 ps; stale frozen table and views"
+R19,500d96a,eco,-0.439,,0.030,0,0,,"ECO try g, 500d96a without its last four changes (select copies by row band, inverted branches, early leaves): routed -5.403 ns; round 1 +0.264 ns as repaired, -0.439 ns extracted; stopped in round 2"
+R19,500d96a,eco,,,,,,,"ECO try h: stopped in repair round 1 by RSZ-3006 (dont_touch registers barred a buffer at a data pin)"
+R19,2e7abce,eco,-0.012,,0.030,0,0,,"ECO try i: 33 select copies, 10 early leaves, 13 new leaves; routed -5.089 ns; rounds 1 to 5 -0.424, -0.237, -0.113, -0.005, -0.012 ns on the session's extraction, whose timer did not clock the registers behind the session's own new leaves"
+R19,2e7abce,sign-off,-0.227,-0.40,-0.132,,0,1468904,"ECO try i sign-off: SIGNOFF FAIL, 29 passed (equiv, rtl, lvs, drc, routing, grid, ir, frozen, rebuilt, gatesim pass); setup -0.227 ns from use_previous_first_clone3_reg; hold -0.132 ns fast on a scan input; clock slew 216 ps on 13 pins; record row missing"

@@ -6,9 +6,9 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 The picture is the routed layout of run R15 (the base layers of release 1.1, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band, the 70 spare clusters as red squares and the decap in green.
 
-**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the one-session ECO stage (`make eco`) are in the repository. Release 1.2 is not signed off: the ECO stage routes the patch without violations but its timing repair ends 0.83 ns short of setup on the extracted wires of the record adder (run R18, `runs/r18_eco_routing_and_repair.rst`, at commit c933b16), and no clean `make signoff` of both releases has run yet. Figures of release 1.2 below come from runs at commits 37d49fd (R16), 7006a0d (R17) and 01008c0 to 5de29f4 (R18).
+**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the one-session ECO stage (`make eco`) are in the repository. Release 1.2 is not signed off: in run R19 (`runs/r19_clean_build_and_select_copies.rst`) the clean `make signoff` of both releases at cdf4723 passed for release 1.1 and failed for the ECO (setup -0.509 ns, a supply short from cells put back flipped, clock slew), and the stage was changed at each cause (commits 500d96a and 2e7abce); its whole sign-off run on R19's last ECO database (try i at 2e7abce) passes every check but setup (-0.227 ns), hold (-0.132 ns at the fast corner on one scan input), clock slew (216 ps on 13 pins) and the record, which waits for a pass. Figures of release 1.2 below come from runs at commits 37d49fd (R16), 7006a0d (R17), 01008c0 to 5de29f4 (R18) and cdf4723 to 2e7abce (R19).
 
-Release 1.1 is signed off and recorded (`runs/release_1.1.rst`). Its base layers carry 55,925 decap cells and 70 clusters of spare cells. R15, a clean build, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run (30 checks passed, four not applicable, nothing pending, DRC over all 862 rules), which wrote `runs/signoff.csv`. `signoff run --release` on the same database then gave SIGNOFF PASS with 31 checks passed and the record 17 of 17, and the own checks pass on the same database.
+Release 1.1 is signed off and recorded (`runs/release_1.1.rst`), and R19 rebuilt it in one uninterrupted `make signoff` from a clean checkout (cdf4723) with SIGNOFF PASS and every recorded figure equal to R15's. Its base layers carry 55,925 decap cells and 70 clusters of spare cells. R15, a clean build, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run (30 checks passed, four not applicable, nothing pending, DRC over all 862 rules), which wrote `runs/signoff.csv`. `signoff run --release` on the same database then gave SIGNOFF PASS with 31 checks passed and the record 17 of 17, and the own checks pass on the same database.
 
 Release 1.0 is commit 0549e67 as built by run R12 (`runs/release_1.0.rst`): no decap and no spare cells, signed off with SIGNOFF PASS in both modes at every corner. Release 1.1 adds decap and 70 clusters of spare cells to the base layers and changes nothing else that reaches the layout: RTL, constraints, floorplan, die area and timing budgets are those of 1.0.
 
@@ -61,22 +61,24 @@ R17's ECO: 83 changed register and clock-gate inputs, 132 new registers and 556 
 
 R18's ECO (try e at commit c933b16, `runs/r18_eco_routing_and_repair.rst`): the same 84 changed inputs, 688 new cells (132 registers) and 420 removed cells; the global router, run on the whole design, routes the 1,429 changed nets, the detailed router ends every routing with 0 violations and the last antenna check finds none. Three repair rounds read -1.116, -1.141 and -0.829 ns of setup slack and +0.012 to +0.031 ns of hold on the session's own extraction, while each round's repair had ended near 0 ns on its estimates. The worst path runs from `u_record_engine.use_previous_first_reg` through 1.15 ns of the select's buffer tree (eight `sg13g2_buf_16`), 17 copied gates and six buffers from repair to `carry_low_sum[12]`. The wire ends at 3.969 m.
 
+R19's ECO (try i at commit 2e7abce, `runs/r19_clean_build_and_select_copies.rst`): the same cones; the nine select registers of the adder copied 33 times by row band, with six inverters for the loads that took a select inverted, 10 early leaves and 13 new leaves, 165 registers put into the scan chains. Five repair rounds read -0.424, -0.237, -0.113, -0.005 and -0.012 ns on the session's extraction, which missed the paths of the registers behind the session's own leaves; sign-off reads -0.227 ns. `runs/layout_r19.png` is that layout.
+
 ## Closed and open
 
 Closed in R15, the clean build of the 1.1 base layers, with SIGNOFF PASS in its whole sign-off run (`--record`): setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew, capacitance and fanout, clock slew, equivalence, the RTL match, structure, crossings, the gate-level bench on both netlists, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the committed views against the rebuilt ones, and the goals (frame rate, latency, die area). Structure, equivalence and LVS accept the spare and decap cells with no new exception or waiver. The own checks passed on the same final netlist and routed database: the four-state reset simulation, the scan shift through all 24 chains (the spare flops included) and the targets report at both corners. `runs/signoff.csv` holds R15's figures.
 
 Open:
 
-- Release 1.2 is not signed off. R18 fixed the stage's routing (every changed net now routed, with no violation) and its repair loop (EST-0104), but the stage's timing repair does not converge on the record adder: three rounds end 0.83 ns short of setup on the session's extraction. The legaliser moved the cells that repair added or sized by up to 167 um in the full record channel, and the extraction after a round read 0.8 to 1.1 ns worse than repair's own estimates at its end (`runs/r18_eco_routing_and_repair.rst`). The whole sign-off run of the ECO's configuration on that database passes equivalence, the RTL match, LVS, the gate-level bench, electrical rules, IR drop and the unchanged LEF, and fails setup by 0.493 ns on ten `carry_low` endpoints, clock slew (347 ps against 150 ps on 65 pins of leaves that took new registers far from their drivers), the `[frozen]` listing (decap, which the check does not count, is no longer listed since commit 3a41aa9) and the routing rules and DRC (19,360 and 77,682 minimum-area errors, since the stage's own extraction dropped the router's patch wires before the database was written; commit 3dee302 extracts in a session of its own); SIGNOFF FAIL with 26 checks passed. The stage needs buffered clock leaves for far registers, a repair whose estimates meet the extraction, and a run of the fixes after c933b16, which have not run in a layout. The ECO's configuration has not been signed off, its views (`views/eco/`), release record and tag do not exist, and the one uninterrupted `make signoff` that rebuilds release 1.1 and the ECO and signs off both has not run.
-- On the machine of R18 the base flow took 59 minutes and the ECO stage about 58 minutes, of which about 12 minutes for each of its three repair rounds (repair, legalisation, global and detailed routing of the changed nets, antenna repair, extraction).
-- The ECO's own targets (cells added, removed and moved, nets rerouted) are not yet set in its configuration, for want of a sign-off run that shows how the `[frozen]` figures count fill.
+- Release 1.2 is not signed off. In R19 the ECO stage copies the adder's nine select registers by row band (their buffer trees had crossed `u_ram_hi`, whose detour the estimates missed), launches the copies from early leaves, and puts resized cells back with their orientation; on try i (2e7abce) sign-off passes equivalence, the RTL match, LVS, DRC, routing, the grid, IR drop, the gate-level bench, the `[frozen]` placement and clock tree with the listed exceptions, and the unchanged LEF, and fails setup by 0.227 ns, hold by 0.132 ns on one scan input at the fast corner, and clock slew (216 ps on 13 pins). The stage's own timer does not clock the registers behind the leaves that its session inserts (a new session on the same database does), so its repair ended at -0.012 ns by its own reading and never saw those paths; the planned fix splits the stage into a placement session and a routing and repair session. The changes of ea99a01 (legalisation before the clocks are chosen, repair margin 0.5 ns) have not run through routing. The ECO's views (`views/eco/`), `[frozen]` table for its final layout, `[[goal]]` entries for its figures, record, release run and tag wait for a passing ECO (`runs/r19_clean_build_and_select_copies.rst`).
+- On the machine of R19 the whole clean `make signoff` of both releases took 2 h 46 min: the base flow 47 minutes, its sign-off run 44 minutes, the ECO stage 60 minutes beside it and the ECO's sign-off run 41 minutes. On that machine a repair round of the ECO stage takes 13 to 20 minutes (repair, legalisation, global and detailed routing of the changed nets, antenna repair, extraction).
+- The ECO's own targets (cells added, removed and moved, nets rerouted) are not yet set in its configuration. Try i's sign-off counted 986 cells added, 505 removed, 7 resized, 7 moved and 2,801 nets rerouted, with the fill and the decap taken out not counted; the targets wait for the passing layout.
 - The arrival rule that the queue bound rests on is bounded-checked on the labeler to 270 cycles with 16 labels, not proved. The proofs do not cover the sums formed from the operands, emission reads against flush writes, a reset in mid-traffic or scan (specification, Verification).
 
 - The `clk` registers arrive over 0.708 ns at the slow corner with sign-off's extraction (2.397 to 3.105 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires (R11: 0.636 ns). The latest registers sit behind the ECO stage's split-leaf buffers, and the rest of the spread lies between leaves of the ungated tree at the east end, as analysed for release 1.0 (`runs/release_1.0.rst`). Run R13 balanced the leaves of R12 again in the ECO stage, but its commits are not in this repository, so R13 cannot be rebuilt from it, and the change is not part of any release (`runs/r13_clock_balance.rst`).
 - The decap's capacitance, its leakage and the droop figure are estimates from the kit's typical transistor model and a charge-sharing estimate. No dynamic drop was analysed, because no tool here computes it.
 - R15's `VDD` drop of 0.40% is twice R12's 0.19% on the same grid, with the same feed points and nearly the same power in the region of its worst point. The solver shows steps of up to 3 mV between nodes a few micrometres apart on single Metal1 rails, 69 of them against 9 in R12, next to decap cells. The cause was not resolved, and the figure stands as sign-off's (`runs/r15_decap_and_spares.rst`).
 - The ECO session reads the write-data paths of `u_record_engine.u_ram_hi` about 0.4 ns worse than a session with the slow corner alone, in R12 as in R15, and repairs them by resizing. The cause of that difference was not traced (`runs/r15_decap_and_spares.rst`).
-- No single uninterrupted `make signoff` of the release-1.1 commit has been run from a clean checkout, as R12 was for 1.0. R15 started from a clean checkout of 0a45448, its final stage was made again after the fill fix ca2f1f5, and its views were renewed before the sign-off runs (`runs/release_1.1.rst`).
+- Release 1.1's tagged commit has not been built again by itself: R19's uninterrupted clean build ran at cdf4723, whose base flow files are release 1.1's, and gave release 1.1's committed views (the `rebuilt` check) and R15's recorded figures.
 - The worst hold at the fast corner, +0.018 ns on a `clk` to `axil_clk` crossing, is 4 ps below R11's. No spare or decap cell is on the path, and the difference was not traced further.
 - Mutant 30 (bit 27 of `PEAK_COUNT`) survives sign-off's draw, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter. The directed test `make carry-test` presets the counter from the testbench and checks the carry, and it fails on a copy of the RTL with that mutant. Sign-off's mutant check simulates a flattened copy of the design, where the preset cannot build, so the test stands beside the check and not in it (specification, Verification).
 - Mutants 0 (bit 4 of the first root in the comparison of two merging roots) and 22 (no reset on the first pass's `centre_words`) survive sign-off's draw, and neither has shown a difference at the ports. The directed unit tests `make root-merge-test` and `make centre-reset-test` check the surviving root of a merge and the first pass's cleared output after a core reset, on the RTL with Icarus. Each fails on a copy of the RTL with its mutant (`make root-merge-test-fault`, `make centre-reset-test-fault`). Neither mutant is proven equivalent at the block's ports (specification, Verification).
@@ -87,7 +89,7 @@ Open:
 |---|---|---|---|
 | 1.0 | 0549e67 | `git checkout 0549e67`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/`. R12 built it so in 2 h 54 min. | carries it |
 | 1.1 | tag `release-1.1` | `git checkout release-1.1`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/` (see `runs/release_1.1.rst`) | carries it |
-| 1.2 | not yet tagged | `THREADS=12 make signoff` from an empty `build/` builds release 1.1 from `rtl/`, then the ECO (`make eco`) on its final database, and runs both sign-off configurations and the own checks on both; the ECO does not yet pass (R18) | corrected |
+| 1.2 | not yet tagged | `THREADS=12 make signoff` from an empty `build/` builds release 1.1 from `rtl/`, then the ECO (`make eco`) on its final database, and runs both sign-off configurations and the own checks on both; R19 ran it at cdf4723 in 2 h 46 min, with SIGNOFF PASS for release 1.1 and not yet for the ECO | corrected |
 
 ## Building, checking and taking the views
 
