@@ -43,16 +43,17 @@ $(ECO_OUT)/cones.stamp: $(ECO_OUT)/synth.v $(BUILD)/final.odb FORCE
 $(ECO_OUT)/edits.tcl: $(ECO_OUT)/cones.stamp
 	$(call eco_run,cones,python3 eco/cones.py $(ECO_LIBERTY) $(BUILD)/final.v $(BUILD)/final.def $(ECO_OUT)/synth.v $@ $(ECO_OUT)/reports/cones.txt,$@)
 
-# The patch's cells are placed and routed, then timing is repaired on the
-# extracted wires and the layout filled, in one session (eco/repair.tcl),
-# since the router cannot read its own wires back from a database that a
-# detailed routing session saved (DRT-1010).
-# eco_routed.odb is the routed database before the repair.
+# The patch's cells are placed in one session (eco/functional.tcl, which
+# writes eco_placed.odb), then routed, repaired on the extracted wires and
+# filled in another (eco/route.tcl, eco/repair.tcl), since the router cannot
+# read its own wires back from a database that a detailed routing session
+# saved (DRT-1010). eco_routed.odb is the routed database before the repair.
 $(ECO_OUT)/final.stamp: $(ECO_OUT)/edits.tcl FORCE
-	@{ sha256sum $(ECO_OUT)/edits.tcl $(BUILD)/final.odb eco/functional.tcl eco/repair.tcl eco/common.tcl eco/extract.tcl flow/open.tcl flow/scan_report.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON); echo "$(FLOW_TOOLS)"; } | sha256sum > $@.new
+	@{ sha256sum $(ECO_OUT)/edits.tcl $(BUILD)/final.odb eco/functional.tcl eco/route.tcl eco/repair.tcl eco/common.tcl eco/extract.tcl flow/open.tcl flow/scan_report.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON); echo "$(FLOW_TOOLS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_OUT)/final.odb: $(ECO_OUT)/final.stamp
 	$(call eco_run,functional,env FLOW_OUT=$(ECO_OUT) ECO_BASE=$(BUILD)/final.odb ECO_EDITS=$(ECO_OUT)/edits.tcl CORNERS="slow typical fast" $(OPENROAD) eco/functional.tcl,$@ $(ECO_OUT)/final.def $(ECO_OUT)/final.v)
+	$(call eco_run,route,env FLOW_OUT=$(ECO_OUT) CORNERS="slow typical fast" $(OPENROAD) eco/route.tcl,$@ $(ECO_OUT)/final.def $(ECO_OUT)/final.v)
 $(ECO_OUT)/final.v $(ECO_OUT)/final.def $(ECO_OUT)/reports/scan_chains.rpt: $(ECO_OUT)/final.odb ;
 
 $(ECO_OUT)/gds.stamp: $(ECO_OUT)/final.odb FORCE

@@ -836,16 +836,16 @@ check_supplies
 # above, is put back once the layout is routed.
 legalise $masters_placed
 
-if {[info exists ::env(ECO_PLACE_ONLY)]} {
-    write_db $out/eco_placed.odb
-    exit
-}
-
-# Antennas are left to the routing after the repair on extracted wires.
-route $pins_before 0
-write_db $out/eco_routed.odb
-
-# Timing repair runs in this session. Read back from a saved database, the
-# router pairs points of its own short steps onto port and macro pins into
-# a diagonal and stops (DRT-1010).
-source eco/repair.tcl
+# The placed database and the nets' signatures from before the edits go to
+# the routing session (eco/route.tcl). The timer of this session does not
+# clock the registers behind the leaves that it inserted: on R19's try i,
+# report_checks found no path from a copy on an early leaf here, while a
+# new session on the database written at the same point found it, and
+# repair, which ran in this session then, never saw those paths.
+write_db $out/eco_placed.odb
+set state [open $out/eco_state.tcl w]
+puts $state "# written by eco/functional.tcl for eco/route.tcl"
+puts $state [list set pins_before $pins_before]
+puts $state [list set unrouted_before $unrouted_before]
+close $state
+eco_note "placed database written"

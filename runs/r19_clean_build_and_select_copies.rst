@@ -113,6 +113,6 @@ The stage's own last reading was -0.012 / +0.030 ns. A new session on the final 
 Open after R19
 --------------
 
-- The stage must time the registers behind its own new leaves: the planned change splits it into a placement session that writes its database and a routing and repair session that reads it, with the nets' signatures from before the edits passed between them in a file.
+- The stage must time the registers behind its own new leaves. The last commit of R19 splits it into a placement session (``eco/functional.tcl``, which writes ``eco_placed.odb`` and the nets' signatures from before the edits) and a routing and repair session (``eco/route.tcl``). It has run through placement and into the routing of the 1,572 changed nets; it has not run to a routed database.
 - The changes of ea99a01 (legalisation before the clocks are chosen, a repair margin of 0.5 ns) have run only as far as placement.
 - Release 1.2 is not signed off; its views, ``[frozen]`` table, ``[[goal]]`` entries for the ECO's figures, record, release run and tag wait for a passing ECO.

@@ -14,7 +14,7 @@ Release 1.0 is commit 0549e67 as built by run R12 (`runs/release_1.0.rst`): no d
 
 ## Targets
 
-Figures come from run R15, the clean build of the 1.1 base layers whose whole sign-off run wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r15_decap_and_spares.rst`), unless the row names another run. The own checks (reset, scan, targets) ran on the same final database. CI (`.ci/run`) passed on a clean clone of 5266188 with an empty HOME in 20 minutes, beside the release run; later commits change only documents and run records.
+Figures come from run R15, the clean build of the 1.1 base layers whose whole sign-off run wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r15_decap_and_spares.rst`), unless the row names another run. The own checks (reset, scan, targets) ran on the same final database. CI (`.ci/run`) passed on a clean clone of ea99a01 with an empty HOME in 12 minutes (R19); later commits change documents, run records and the ECO stage's split into two sessions, which `make test` does not run.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -108,7 +108,7 @@ Open:
 | `make base-report` | Cell counts and areas by kind (logic, buffers, clock tree, flops, hold cells, ties, diodes, spares, decap, fill, macros), the spare clusters' reach from every row and every unit's flops, and the capacitance of the clock nets and the other nets at the typical corner, on the final database (`BASE_ODB` names another, `BASE_SPEF` the typical extraction, without which the placement estimate is used) |
 | `make cases` | Regenerates the test cases from the model |
 | `make eco-rtl` | Applies `eco/rtl.patch` to a copy of `rtl/` in `build/eco/rtl/`, the RTL of release 1.2 |
-| `make eco` | The ECO of release 1.2 on release 1.1's final database: synthesis of the patched RTL, the changed cones copied in (`eco/cones.py`), dead gates removed, new cells placed, routed, repaired and filled in one session (`eco/functional.tcl`, `eco/repair.tcl`), GDS and picture, in `build/whithorn_pkf_eco/` |
+| `make eco` | The ECO of release 1.2 on release 1.1's final database: synthesis of the patched RTL, the changed cones copied in (`eco/cones.py`), dead gates removed and new cells placed in one session (`eco/functional.tcl`), then routed, repaired and filled in another (`eco/route.tcl`, `eco/repair.tcl`), GDS and picture, in `build/whithorn_pkf_eco/` |
 | `make eco-signoff` | Sign-off's extraction, the views and `signoff run` of the ECO's configuration (`signoff/whithorn_pkf_eco.toml`, `ECO_SIGNOFF_ARGS` as `SIGNOFF_ARGS`), then the own checks on the ECO's RTL, netlists and database |
 | `make eco-views-update`, `make eco-frozen` | Renew the committed Liberty of release 1.2 in `views/eco/`, and the ECO's `[frozen]` table from both layouts' DEF files |
 | `make eco-function` | Lock, design and the testbench on the patched RTL, through the ECO's configuration |
