@@ -69,7 +69,7 @@ Closed in R15, the clean build of the 1.1 base layers, with SIGNOFF PASS in its 
 
 Open:
 
-- Release 1.2 is not signed off. In R19 the ECO stage copies the adder's nine select registers by row band (their buffer trees had crossed `u_ram_hi`, whose detour the estimates missed), launches the copies from early leaves, and puts resized cells back with their orientation; on try i (2e7abce) sign-off passes equivalence, the RTL match, LVS, DRC, routing, the grid, IR drop, the gate-level bench, the `[frozen]` placement and clock tree with the listed exceptions, and the unchanged LEF, and fails setup by 0.227 ns, hold by 0.132 ns on one scan input at the fast corner, and clock slew (216 ps on 13 pins). The stage's own timer does not clock the registers behind the leaves that its session inserts (a new session on the same database does), so its repair ended at -0.012 ns by its own reading and never saw those paths; the planned fix splits the stage into a placement session and a routing and repair session. The changes of ea99a01 (legalisation before the clocks are chosen, repair margin 0.5 ns) have not run through routing. The ECO's views (`views/eco/`), `[frozen]` table for its final layout, `[[goal]]` entries for its figures, record, release run and tag wait for a passing ECO (`runs/r19_clean_build_and_select_copies.rst`).
+- Release 1.2 is not signed off. In R19 the ECO stage copies the adder's nine select registers by row band (their buffer trees had crossed `u_ram_hi`, whose detour the estimates missed), launches the copies from early leaves, and puts resized cells back with their orientation; on try i (2e7abce) sign-off passes equivalence, the RTL match, LVS, DRC, routing, the grid, IR drop, the gate-level bench, the `[frozen]` placement and clock tree with the listed exceptions, and the unchanged LEF, and fails setup by 0.227 ns, hold by 0.132 ns on one scan input at the fast corner, and clock slew (216 ps on 13 pins). The stage's own timer does not clock the registers behind the leaves that its session inserts (a new session on the same database does), so its repair ended at -0.012 ns by its own reading and never saw those paths; commit 5666ec2 splits the stage into a placement session and a routing and repair session, which has run only into its first repair round. The changes of ea99a01 (legalisation before the clocks are chosen, repair margin 0.5 ns) have not run through routing. The ECO's views (`views/eco/`), `[frozen]` table for its final layout, `[[goal]]` entries for its figures, record, release run and tag wait for a passing ECO (`runs/r19_clean_build_and_select_copies.rst`).
 - On the machine of R19 the whole clean `make signoff` of both releases took 2 h 46 min: the base flow 47 minutes, its sign-off run 44 minutes, the ECO stage 60 minutes beside it and the ECO's sign-off run 41 minutes. On that machine a repair round of the ECO stage takes 13 to 20 minutes (repair, legalisation, global and detailed routing of the changed nets, antenna repair, extraction).
 - The ECO's own targets (cells added, removed and moved, nets rerouted) are not yet set in its configuration. Try i's sign-off counted 986 cells added, 505 removed, 7 resized, 7 moved and 2,801 nets rerouted, with the fill and the decap taken out not counted; the targets wait for the passing layout.
 - The arrival rule that the queue bound rests on is bounded-checked on the labeler to 270 cycles with 16 labels, not proved. The proofs do not cover the sums formed from the operands, emission reads against flush writes, a reset in mid-traffic or scan (specification, Verification).
