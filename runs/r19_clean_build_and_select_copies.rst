@@ -116,3 +116,4 @@ Open after R19
 - The stage must time the registers behind its own new leaves. The last commit of R19 splits it into a placement session (``eco/functional.tcl``, which writes ``eco_placed.odb`` and the nets' signatures from before the edits) and a routing and repair session (``eco/route.tcl``). A run of it with ``THREADS=8`` (ea99a01's placement, 5666ec2's split) routed the 1,572 changed nets in the new session with no router stop, read -4.761 / -0.119 ns at the routed measure (the copies' data inputs not yet buffered) and +0.444 / +0.030 ns after round 1's repair on its own view; it was cut off in round 1's routing when R19 ended, so its extraction and sign-off were not seen.
 - The changes of ea99a01 (legalisation before the clocks are chosen, a repair margin of 0.5 ns) have run only as far as placement.
 - Release 1.2 is not signed off; its views, ``[frozen]`` table, ``[[goal]]`` entries for the ECO's figures, record, release run and tag wait for a passing ECO.
+Sign-off's own output lines are in `runs/r19_signoff_excerpts.txt`.
