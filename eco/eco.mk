@@ -49,7 +49,7 @@ $(ECO_OUT)/edits.tcl: $(ECO_OUT)/cones.stamp
 # read its own wires back from a database that a detailed routing session
 # saved (DRT-1010). eco_routed.odb is the routed database before the repair.
 $(ECO_OUT)/final.stamp: $(ECO_OUT)/edits.tcl FORCE
-	@{ sha256sum $(ECO_OUT)/edits.tcl $(BUILD)/final.odb eco/functional.tcl eco/route.tcl eco/repair.tcl eco/common.tcl eco/extract.tcl flow/open.tcl flow/scan_report.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON); echo "$(FLOW_TOOLS)"; } | sha256sum > $@.new
+	@{ sha256sum $(ECO_OUT)/edits.tcl $(BUILD)/final.odb eco/functional.tcl eco/route.tcl eco/repair.tcl eco/common.tcl eco/extract.tcl eco/clock_slew.tcl flow/open.tcl flow/scan_report.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON); echo "$(FLOW_TOOLS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_OUT)/final.odb: $(ECO_OUT)/final.stamp
 	$(call eco_run,functional,env FLOW_OUT=$(ECO_OUT) ECO_BASE=$(BUILD)/final.odb ECO_EDITS=$(ECO_OUT)/edits.tcl CORNERS="slow typical fast" $(OPENROAD) eco/functional.tcl,$@ $(ECO_OUT)/final.def $(ECO_OUT)/final.v)

@@ -47,7 +47,51 @@ proc extract_corners {tag} {
     est::set_parasitics_src placement
 }
 
-# worst setup and hold slack over the session's corners, reported
+# Clock slew at the typical corner, where sign-off limits it to 150 ps,
+# read on the database and the typical extraction of extract_corners in a
+# session that holds that corner alone (eco/clock_slew.tcl). The pins over
+# clock_slew_aim are returned, each as {instance pin slew net}.
+set clock_slew_aim 0.140
+proc clock_check {} {
+    global out
+    if {"typical" ni $::env(CORNERS)} {
+        error "eco: the clock slew check needs the typical corner in CORNERS"
+    }
+    set saved {}
+    foreach name {CORNERS CORNER ECO_EXTRACT_ODB ECO_CLOCK_SPEF ECO_CLOCK_SLEW ECO_CLOCK_OUT} {
+        if {[info exists ::env($name)]} {
+            dict set saved $name $::env($name)
+            unset ::env($name)
+        }
+    }
+    set ::env(CORNER) typical
+    set ::env(ECO_EXTRACT_ODB) $out/eco_extract.odb
+    set ::env(ECO_CLOCK_SPEF) $out/eco_typical.spef
+    set ::env(ECO_CLOCK_SLEW) $::clock_slew_aim
+    set ::env(ECO_CLOCK_OUT) $out/eco_clock_slew.tcl
+    file delete -force $out/eco_clock_slew.tcl
+    set status [catch {exec openroad -exit -no_init eco/clock_slew.tcl > $out/logs/eco_clock_slew.log 2>@1} result]
+    foreach name {CORNER ECO_EXTRACT_ODB ECO_CLOCK_SPEF ECO_CLOCK_SLEW ECO_CLOCK_OUT} {
+        unset ::env($name)
+    }
+    dict for {name value} $saved {
+        set ::env($name) $value
+    }
+    if {$status || ![file exists $out/eco_clock_slew.tcl]} {
+        error "eco: clock slew check failed ($result), see $out/logs/eco_clock_slew.log"
+    }
+    source $out/eco_clock_slew.tcl
+    if {[llength $clock_over]} {
+        lassign [lindex $clock_over 0] inst pin slew net
+        eco_note "clock slew at the typical corner: [llength $clock_over] of $clock_sinks clock pins over [format %.0f [expr {$::clock_slew_aim * 1000}]] ps, the worst $inst/$pin at [format %.1f [expr {$slew * 1000}]] ps on $net"
+    } else {
+        eco_note "clock slew at the typical corner: none of $clock_sinks clock pins over [format %.0f [expr {$::clock_slew_aim * 1000}]] ps"
+    }
+    return $clock_over
+}
+
+# worst setup and hold slack over the session's corners, reported, and the
+# clock pins over the slew aimed at
 proc measure {label tag} {
     extract_corners $tag
     set setup [sta::worst_slack -max]
@@ -56,7 +100,73 @@ proc measure {label tag} {
     report_checks -path_delay max -group_path_count 3 -format end
     report_checks -path_delay min -group_path_count 3 -format end
     report_check_types -max_slew -max_capacitance -max_fanout -violators
-    return [list $setup $hold]
+    return [list $setup $hold [clock_check]]
+}
+
+# A clock leaf with a pin over the slew aimed at is split: its slow pins,
+# and its other pins within 60 um of one of them, go behind a new buffer of
+# the leaf's master at their centre, which the leaf drives. Release 1.1's leaves that
+# cross u_ram_lo, from their buffers in the channel to registers south of
+# it, read up to 140 ps at the typical corner; on R20's first layout three
+# of them read 150 to 188 ps at sign-off: one that the router took again,
+# longer, round the macro for a new register beside its buffer, and two
+# whose wires were unchanged and whose capacitance the patch's new wires
+# beside them raised by 13 and 19%.
+set clock_splits 0
+proc split_slow_leaves {over} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set reach [expr {60 * $dbu}]
+    set slow {}
+    foreach item $over {
+        lassign $item name pin slew net
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: instance $name of the clock slew check not found"
+        }
+        dict lappend slow $net [$inst findITerm $pin]
+    }
+    dict for {name iterms} $slow {
+        set net [$::block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            error "eco: clock net $name, with pins over the slew aimed at, has no buffer as its driver"
+        }
+        set group {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            foreach other $iterms {
+                lassign [[$other getInst] getLocation] x y
+                if {abs($sink_x - $x) + abs($sink_y - $y) <= $reach} {
+                    lappend group $iterm
+                    break
+                }
+            }
+        }
+        lassign [centre $group] x y
+        set buffer [odb::dbInst_create $::block [$driver getMaster] eco_leaf_split_$::clock_splits]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $::block eco_leaf_split_${::clock_splits}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set names {}
+        foreach iterm $group {
+            $iterm connect $output
+            lappend names [[$iterm getInst] getName]
+        }
+        eco_note "eco_leaf_split_$::clock_splits ([[$driver getMaster] getName]) on $name for [llength $group] pins at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um: $names"
+        set report [open $::reports/eco_cells.txt a]
+        puts $report "added eco_leaf_split_$::clock_splits clock split of $name: $names"
+        close $report
+        incr ::clock_splits
+    }
 }
 
 # On a routed design repair_timing switches the resizer to estimates from
@@ -111,11 +221,14 @@ proc logic_count {} {
     return $count
 }
 set before [logic_count]
-lassign [measure "routed" routed] setup hold
+lassign [measure "routed" routed] setup hold clock_over
 for {set round 1} {$round <= 5} {incr round} {
-    if {$round > 1 && $setup >= 0 && $hold >= 0} break
+    if {$round > 1 && $setup >= 0 && $hold >= 0 && ![llength $clock_over]} break
     set masters_repair [masters]
     set pins_repair [net_pins]
+    if {[llength $clock_over]} {
+        split_slow_leaves $clock_over
+    }
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
     repair_timing_extracted -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
     repair_timing_extracted -hold -hold_margin 0.03 -verbose
@@ -126,7 +239,7 @@ for {set round 1} {$round <= 5} {incr round} {
     write_db $out/eco_repaired_$round.odb
     legalise $masters_repair
     route $pins_repair 1
-    lassign [measure "repair round $round" round$round] setup hold
+    lassign [measure "repair round $round" round$round] setup hold clock_over
 }
 eco_note "repair added [expr {[logic_count] - $before}] cells other than decap"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/eco_setup.rpt
