@@ -540,7 +540,7 @@ proc leaf {net} {
 set leaf_reach 60
 # Nor does a leaf whose pins lie more than 250 um from its driver: a new
 # pin has the router take the whole leaf again, and on R20's first layout a
-# leaf of previous_second_clk that crosses u_ram_lo (pins 430 by 390 um
+# leaf of previous_second_clk that crosses u_ram_hi (pins 430 by 390 um
 # apart), given a register beside its buffer, came back round the macro with
 # 60% more segments and 188 ps of clock slew against 150 ps.
 set leaf_span 250

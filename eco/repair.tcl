@@ -106,7 +106,7 @@ proc measure {label tag} {
 # A clock leaf with a pin over the slew aimed at is split: its slow pins,
 # and its other pins within 60 um of one of them, go behind a new buffer of
 # the leaf's master at their centre, which the leaf drives. Release 1.1's leaves that
-# cross u_ram_lo, from their buffers in the channel to registers south of
+# cross u_ram_hi, from their buffers in the channel to registers south of
 # it, read up to 140 ps at the typical corner; on R20's first layout three
 # of them read 150 to 188 ps at sign-off: one that the router took again,
 # longer, round the macro for a new register beside its buffer, and two
@@ -224,11 +224,20 @@ set before [logic_count]
 lassign [measure "routed" routed] setup hold clock_over
 for {set round 1} {$round <= 5} {incr round} {
     if {$round > 1 && $setup >= 0 && $hold >= 0 && ![llength $clock_over]} break
+    # Leaves are split, legalised, routed and extracted before repair,
+    # which then times the new buffers on their wires: a repair on the
+    # extraction of the nets before the split stops on the changed nets
+    # (EST-0104).
+    if {[llength $clock_over]} {
+        set masters_split [masters]
+        set pins_split [net_pins]
+        split_slow_leaves $clock_over
+        legalise $masters_split
+        route $pins_split 1
+        lassign [measure "clock leaves split in round $round" split$round] setup hold clock_over
+    }
     set masters_repair [masters]
     set pins_repair [net_pins]
-    if {[llength $clock_over]} {
-        split_slow_leaves $clock_over
-    }
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
     repair_timing_extracted -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
     repair_timing_extracted -hold -hold_margin 0.03 -verbose
