@@ -93,3 +93,36 @@ built = "$build/views/whithorn_pkf_slow_1p08V_125C.lib"
 [[rebuilt]]
 committed = "views/eco/whithorn_pkf_fast_1p32V_m40C.lib"
 built = "$build/views/whithorn_pkf_fast_1p32V_m40C.lib"
+
+# The ECO's own bounds on what it changes in release 1.1's layout, as
+# sign-off counts it from the [frozen] start (fill and the decap taken out to
+# make room are not counted).
+# Cells added: the patch's copied cones and registers, the selects' copies,
+# clock leaves and timing repair, at most 2% of release 1.1's 63,591 logic
+# cells.
+[[goal]]
+figure = "cells_added"
+max = 1270
+
+# Cells removed: the gates that drove only the replaced logic and the
+# selects' buffer trees, and nothing else of the layout.
+[[goal]]
+figure = "cells_removed"
+max = 600
+
+# Cells of release 1.1 that timing repair resized, and that the legaliser
+# moved: each is a change to a placement that the chip team holds, so a
+# handful at most.
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 20
+
+# Nets routed again: the changed nets and the router's neighbours, at most
+# 5% of release 1.1's 80,000 or so signal nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 4000
