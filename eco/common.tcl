@@ -55,29 +55,13 @@ proc make_room {movers} {
     eco_note "[dict size $gone] decap cells taken out to make room"
 }
 
-#
-# Where release_cells (a dict of release 1.1's cell names) exists, as in the
-# routing session, only release 1.1's cells are held: the ECO's own cells
-# stay free to give way to a resized neighbour, and a resized cell of the
-# ECO moves as a new cell does. On R20's try k, three of the four cells that
-# round 3's repair sized up were the ECO's own (eco_logic_71 on the worst
-# path among them), and all four were put back at their old size, so that
-# the round read 0.85 ns below its repair.
-proc held {name} {
-    return [expr {![info exists ::release_cells] || [dict exists $::release_cells $name]}]
-}
 proc legalise {masters} {
     set movers {}
-    set free {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            if {[held $name]} {
-                $inst setPlacementStatus LOCKED
-            } else {
-                dict set free $inst [$inst getLocation]
-            }
+            $inst setPlacementStatus LOCKED
         } else {
             lappend movers $inst
         }
@@ -98,7 +82,7 @@ proc legalise {masters} {
     set kept 0
     dict for {inst place} $start {
         set name [$inst getName]
-        if {![dict exists $masters $name] || ![held $name]} continue
+        if {![dict exists $masters $name]} continue
         lassign $place x0 y0
         lassign [$inst getLocation] x1 y1
         if {abs($x1 - $x0) + abs($y1 - $y0) <= 20 * $dbu} continue
@@ -138,20 +122,6 @@ proc legalise {masters} {
         }
     }
     eco_note "[dict size $start] cells legalised, $far moved over 20 um, the farthest $worst_name by [format %.1f $worst] um"
-    if {[dict size $free]} {
-        set shifted 0
-        set worst 0
-        dict for {inst place} $free {
-            lassign $place x0 y0
-            lassign [$inst getLocation] x1 y1
-            set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-            if {$distance > 0} {
-                incr shifted
-            }
-            set worst [expr {max($worst, $distance)}]
-        }
-        eco_note "$shifted of the ECO's [dict size $free] placed cells gave way, by up to [format %.1f $worst] um"
-    }
 }
 
 # pins, masters and places of every net: a net whose signature changes

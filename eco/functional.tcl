@@ -538,33 +538,6 @@ proc leaf {net} {
 # to 919 um), and 65 clock pins had slews of up to 347 ps against 150 ps.
 # Registers with no such leaf get new leaves of their own below.
 set leaf_reach 60
-# Nor does a leaf whose pins lie more than 250 um from its driver: a new
-# pin has the router take the whole leaf again, and on R20's first layout a
-# leaf of previous_second_clk that crosses u_ram_hi (pins 430 by 390 um
-# apart), given a register beside its buffer, came back round the macro with
-# 60% more segments and 188 ps of clock slew against 150 ps.
-set leaf_span 250
-proc leaf_span_ok {net} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq ""} {
-        return 0
-    }
-    lassign [$driver getLocation] driver_x driver_y
-    set limit [expr {$::leaf_span * [$::block getDbUnitsPerMicron]}]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-            return 0
-        }
-    }
-    return 1
-}
 # Early leaves. The adder's selects launch from the register tree, whose
 # leaves reach the registers about 0.3 ns later than the record engine's
 # clock gates reach the adder's capture registers (2.8 against 2.5 ns at
@@ -682,7 +655,7 @@ foreach attachment $attachments {
                 }
             }
         }
-        if {$allowed && $near && $reach && [loads $net] < 7 && ($pin ne "CLK" || ([leaf $net] && [leaf_span_ok $net]))} {
+        if {$allowed && $near && $reach && [loads $net] < 7 && ($pin ne "CLK" || [leaf $net])} {
             [$inst findITerm $pin] connect $net
             eco_note "[$inst getName]/$pin on [$net getName], the net of its twin"
             continue
@@ -696,7 +669,7 @@ foreach attachment $attachments {
             set driver [find_inst $name]
             set net [[$driver findITerm $output] getNet]
             if {$net eq "NULL" || [loads $net] >= $limit} continue
-            if {$pin eq "CLK" && (![leaf $net] || ![leaf_span_ok $net])} continue
+            if {$pin eq "CLK" && ![leaf $net]} continue
             lassign [$driver getLocation] driver_x driver_y
             set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
             if {$pin eq "CLK" && $distance > $leaf_reach * $dbu} continue

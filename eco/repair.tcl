@@ -223,18 +223,21 @@ proc logic_count {} {
 set before [logic_count]
 lassign [measure "routed" routed] setup hold clock_over
 for {set round 1} {$round <= 5} {incr round} {
-    if {$round > 1 && $setup >= 0 && $hold >= 0 && ![llength $clock_over]} break
-    # Leaves are split, legalised, routed and extracted before repair,
-    # which then times the new buffers on their wires: a repair on the
-    # extraction of the nets before the split stops on the changed nets
-    # (EST-0104).
-    if {[llength $clock_over]} {
+    # Once setup and hold are met, slow clock leaves are split, legalised,
+    # routed and extracted, and a further round repairs what the split
+    # cost. Splitting earlier, before every repair round (try k and try l of
+    # R20), took 8 to 27 minutes a round and left the layout to the repair
+    # rounds after it. A repair on the extraction from before a split stops
+    # on the changed nets (EST-0104), so the split is extracted first.
+    if {$round > 1 && $setup >= 0 && $hold >= 0} {
+        if {![llength $clock_over]} break
         set masters_split [masters]
         set pins_split [net_pins]
         split_slow_leaves $clock_over
         legalise $masters_split
         route $pins_split 1
-        lassign [measure "clock leaves split in round $round" split$round] setup hold clock_over
+        lassign [measure "clock leaves split after round [expr {$round - 1}]" split$round] setup hold clock_over
+        if {$setup >= 0 && $hold >= 0 && ![llength $clock_over]} break
     }
     set masters_repair [masters]
     set pins_repair [net_pins]

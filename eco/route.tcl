@@ -20,17 +20,6 @@ set route_arguments [list -verbose 1]
 # pins_before and unrouted_before, from before the patch's edits
 source $out/eco_state.tcl
 eco_note "placed database read, [dict size $pins_before] nets from before the edits"
-# release 1.1's cells: those on the nets from before the edits (cells with
-# no signal pin, such as decap, are fixed)
-set release_cells {}
-dict for {name pins} $pins_before {
-    foreach pin $pins {
-        # "instance/pin master place orientation", names as the database
-        # gives them (escaped brackets, and a slash in some names)
-        set terminal [string range $pin 0 [expr {[string first " " $pin] - 1}]]
-        dict set release_cells [string range $terminal 0 [expr {[string last / $terminal] - 1}]] 1
-    }
-}
 
 # Antennas are left to the routing after the repair on extracted wires.
 route $pins_before 0
