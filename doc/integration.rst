@@ -278,9 +278,9 @@ Release 1.2
 
 Release 1.2 corrects the record engine's erratum of releases 1.0 and 1.1 (interface description, Erratum of releases 1.0 and 1.1) by an ECO on release 1.1's routed database. Die, core, pins, pin order and the LEF are those of release 1.1. The change needed 132 flops and about 540 gates in the record channel, against 58 spare flops and 464 spare gates in the 29 clusters within 200 um of the record engine, so it could not be made in metal. It changes the base layers.
 
-Release 1.2 is not yet signed off, and its layout is not final. The table below gives run R17's ECO. In run R18 the stage copied the cones of 84 inputs into 688 new cells, removed 420, and took new registers onto the nearest clock leaf with room, which for 87 of them was not their twin's; its sign-off run found clock slew over the limit on those leaves and setup 0.49 ns short, so these figures will change (``runs/r18_eco_routing_and_repair.rst``).
+Release 1.2 is not yet signed off, and its layout is not final. The table below gives the ECO of run R20's try j (commit 4871ab1), whose sign-off passed every check but clock slew at the typical corner (11 clock pins of three leaves that cross ``u_ram_hi``, up to 188 ps against 150 ps) and the record; the stage has since been changed to split such leaves, so these figures will change (``runs/r20_eco_signoff.rst``). The counts of cells added, removed, resized and moved and of nets rerouted are those of sign-off's ``[frozen]`` comparison with release 1.1's database, which counts neither the fill nor the decap taken out to make room.
 
-The ECO (R17) copied the fan-in cones of the 83 register and clock-gate inputs whose logic changed, and added the 132 new registers. Cells that drove only the replaced logic were removed. New cells went onto the sites of the final stage's fill, which was taken out and put back afterwards, and every other cell stayed in place. The changes to the layout are these.
+The ECO copied the fan-in cones of the 84 register and clock-gate inputs whose logic changed, and added the 132 new registers. Cells that drove only the replaced logic were removed. New cells went onto free sites and onto the sites of fill and of decap taken out beside them; every cell of release 1.1 stayed in place but for nine that timing repair sized up and the legaliser moved. The changes to the layout are these.
 
 .. list-table::
    :header-rows: 1
@@ -289,21 +289,21 @@ The ECO (R17) copied the fan-in cones of the 83 register and clock-gate inputs w
    * - Change
      - Cells or nets
    * - Registers added
-     - 132 scan flops: ``older_first``, ``older_second`` (64 each), ``issue_older``, ``update_older``, ``use_older_first``, ``use_older_second``, all in ``u_record_engine``
-   * - Gates added by the patch
-     - 556, the cones of the changed inputs
-   * - Cells added by repair
-     - 118 buffers for slew and setup, 11 hold buffers, and antenna diodes
+     - 132 scan flops of the patch: ``older_first``, ``older_second`` (64 each), ``issue_older``, ``update_older``, ``use_older_first``, ``use_older_second``, all in ``u_record_engine``; and 33 copies of the adder's nine select registers (``*_clone*_reg``), each driving one group of the select's loads in place of its buffer tree
+   * - Gates added
+     - 556 copied gates of the changed cones, 6 inverters for select loads that take a select inverted, and the buffers of timing repair for slew, setup and hold and the antenna diodes of routing (the stage's repair rounds left 313 more cells than they found)
+   * - Cells added in all
+     - 1,050 (goal: at most 1,270, 2% of release 1.1's logic cells)
    * - Cells removed
-     - 418 gates, buffers and diodes that drove only the replaced logic
+     - 505: 420 gates, buffers and diodes that drove only the replaced logic, and 85 buffers, inverters and diodes of the selects' trees (goal: at most 600)
+   * - Cells of release 1.1 resized or moved
+     - 9 resized by timing repair and 9 moved by the legaliser (goal: at most 20 each)
    * - Clock tree
-     - No buffer added or moved. ``older_first`` and ``older_second`` hang on the 16 leaves of ``previous_first`` and ``previous_second`` (eight sinks each), and the four control registers on leaves of their gates with room
+     - 11 new leaves (``eco_leaf_early_*``) that clock the select registers and their copies as early as the adder's capture registers allow, and 20 new leaves (``eco_leaf_*``) for new registers that no leaf reached within 60 um; the other new registers joined leaves of their twins or the nearest leaf with room. Every other buffer of the tree is unchanged
    * - Scan chains
-     - Each new register stands just ahead of the nearest register of the record engine, so chains in the record channel grew by up to 132 flops in all (longest chain in the ECO's scan report)
+     - Each of the 165 new registers stands just ahead of the nearest register of the record engine, so chains in the record channel grew by up to 165 flops in all (longest chain in the ECO's scan report)
    * - Wiring
-     - Metal1 to Metal5 and Via1 to Via4 rerouted where the router needed (3.83 m of wire in release 1.1, 3.97 m before repair), TopMetal1 and the supply grid unchanged
-
-
+     - 2,915 nets routed again on Metal1 to Metal5 and Via1 to Via4 (goal: at most 4,000), 3.975 m of wire against 3.827 m in release 1.1; TopMetal1 and the supply grid unchanged
 
 The Liberty views of release 1.2 will be in ``views/eco/`` once it is signed off; they are not yet there. The LEF, the boundary SDC and the pin list stay those of release 1.1. The netlist, the SPEF and the GDS are those of the ECO's database.
 

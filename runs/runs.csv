@@ -55,3 +55,7 @@ R19,500d96a,eco,-0.439,,0.030,0,0,,"ECO try g, 500d96a without its last four cha
 R19,500d96a,eco,,,,,,,"ECO try h: stopped in repair round 1 by RSZ-3006 (dont_touch registers barred a buffer at a data pin)"
 R19,2e7abce,eco,-0.012,,0.030,0,0,,"ECO try i: 33 select copies, 10 early leaves, 13 new leaves; routed -5.089 ns; rounds 1 to 5 -0.424, -0.237, -0.113, -0.005, -0.012 ns on the session's extraction, whose timer did not clock the registers behind the session's own new leaves"
 R19,2e7abce,sign-off,-0.227,-0.40,-0.132,,0,1468904,"ECO try i sign-off: SIGNOFF FAIL, 29 passed (equiv, rtl, lvs, drc, routing, grid, ir, frozen, rebuilt, gatesim pass); setup -0.227 ns from use_previous_first_clone3_reg; hold -0.132 ns fast on a scan input; clock slew 216 ps on 13 pins; record row missing"
+R20,4871ab1,eco,0.069,,0.030,0,0,,"ECO try j, the two-session stage: routed -4.761 ns; rounds 1 to 3 -0.650, -0.076, +0.069 ns on the stage's extraction (a new session on round 1's database read the same -0.650 ns)"
+R20,4871ab1,sign-off,0.069,,0.030,,0,1469539,"ECO try j sign-off: SIGNOFF FAIL, 30 passed; clock slew 188 ps at the typical corner on 11 pins of three leaves across u_ram_hi; record row missing; cells added 1,050, removed 505, resized 9, moved 9, nets rerouted 2,915"
+R20,a877230,eco,,,,,,,"ECO try k: typical extraction at its own scale, 22 clock pins over 140 ps after routing, six leaves split before round 1; rounds -0.598, -0.289, -0.342 ns, the repair's resizes put back by legalisation; stopped in round 4"
+R20,3d87542,eco,,,,,,,"ECO try l: the ECO's cells free to give way (up to 141 a round, by up to 95 um); rounds -0.944, -0.106, -0.300 ns; stopped in round 4"

@@ -6,7 +6,7 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 The picture is the routed layout of run R15 (the base layers of release 1.1, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band, the 70 spare clusters as red squares and the decap in green.
 
-**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the one-session ECO stage (`make eco`) are in the repository. Release 1.2 is not signed off: in run R19 (`runs/r19_clean_build_and_select_copies.rst`) the clean `make signoff` of both releases at cdf4723 passed for release 1.1 and failed for the ECO (setup -0.509 ns, a supply short from cells put back flipped, clock slew), and the stage was changed at each cause (commits 500d96a and 2e7abce); its whole sign-off run on R19's last ECO database (try i at 2e7abce) passes every check but setup (-0.227 ns), hold (-0.132 ns at the fast corner on one scan input), clock slew (216 ps on 13 pins) and the record, which waits for a pass. Figures of release 1.2 below come from runs at commits 37d49fd (R16), 7006a0d (R17), 01008c0 to 5de29f4 (R18) and cdf4723 to 2e7abce (R19).
+**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the ECO stage (`make eco`) are in the repository. Release 1.2 is not signed off. In run R20 (`runs/r20_eco_signoff.rst`) the two-session stage at 4871ab1 (try j) passed every sign-off check but clock slew and the record, which waits for a pass: setup +0.069 ns and hold +0.030 ns at sign-off, equal to the stage's own reading, DRC, LVS, equivalence, the `[frozen]` table and the unchanged LEF; 11 clock pins read 150 to 188 ps at the typical corner against 150 ps, on three leaves that cross `u_ram_hi`. The stage now checks clock slew at the typical corner and splits slow leaves (5cd7a91, 360aac6), and its typical extraction, which had been 1/1.12 of sign-off's, is at its own scale. Tries k and l, which split leaves before every repair round, did not converge; try m (360aac6) splits only once timing is met, and no complete run of it is in this commit. Figures of release 1.2 below come from runs at commits 37d49fd (R16), 7006a0d (R17), 01008c0 to 5de29f4 (R18), cdf4723 to 2e7abce (R19) and 4871ab1 to 360aac6 (R20).
 
 Release 1.1 is signed off and recorded (`runs/release_1.1.rst`), and R19 rebuilt it in one uninterrupted `make signoff` from a clean checkout (cdf4723) with SIGNOFF PASS and every recorded figure equal to R15's. Its base layers carry 55,925 decap cells and 70 clusters of spare cells. R15, a clean build, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run (30 checks passed, four not applicable, nothing pending, DRC over all 862 rules), which wrote `runs/signoff.csv`. `signoff run --release` on the same database then gave SIGNOFF PASS with 31 checks passed and the record 17 of 17, and the own checks pass on the same database.
 
@@ -14,7 +14,7 @@ Release 1.0 is commit 0549e67 as built by run R12 (`runs/release_1.0.rst`): no d
 
 ## Targets
 
-Figures come from run R15, the clean build of the 1.1 base layers whose whole sign-off run wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r15_decap_and_spares.rst`), unless the row names another run. The own checks (reset, scan, targets) ran on the same final database. CI (`.ci/run`) passed on a clean clone of ea99a01 with an empty HOME in 12 minutes (R19); later commits change documents, run records and the ECO stage's split into two sessions, which `make test` does not run.
+Figures come from run R15, the clean build of the 1.1 base layers whose whole sign-off run wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r15_decap_and_spares.rst`), unless the row names another run. The own checks (reset, scan, targets) ran on the same final database. CI (`.ci/run`) passed on a clean clone of 3d87542 with an empty HOME in 13 minutes (R20); later commits change the ECO stage, which `make test` does not run, and documents.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -63,15 +63,17 @@ R18's ECO (try e at commit c933b16, `runs/r18_eco_routing_and_repair.rst`): the 
 
 R19's ECO (try i at commit 2e7abce, `runs/r19_clean_build_and_select_copies.rst`): the same cones; the nine select registers of the adder copied 33 times by row band, with six inverters for the loads that took a select inverted, 10 early leaves and 13 new leaves, 165 registers put into the scan chains. Five repair rounds read -0.424, -0.237, -0.113, -0.005 and -0.012 ns on the session's extraction, which missed the paths of the registers behind the session's own leaves; sign-off reads -0.227 ns. `runs/layout_r19.png` is that layout.
 
+R20's ECO (`runs/r20_eco_signoff.rst`): try j at 4871ab1 ran the two-session stage in 38 minutes; its rounds read -0.650, -0.076 and +0.069 ns on the stage's extraction; a new session on round 1's database read the same -0.650 ns, and sign-off the same +0.069 ns on the final one. Its sign-off passed 30 checks, with setup +0.069 ns and hold +0.030 ns at every corner in both modes, and failed clock slew (11 pins, up to 188 ps at the typical corner) and the record. Figures: 1,050 cells added, 505 removed, 9 resized, 9 moved, 2,915 nets rerouted, 3.975 m of wire, 140.81 mW. `runs/layout_r20.png` is try j's layout.
+
 ## Closed and open
 
 Closed in R15, the clean build of the 1.1 base layers, with SIGNOFF PASS in its whole sign-off run (`--record`): setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew, capacitance and fanout, clock slew, equivalence, the RTL match, structure, crossings, the gate-level bench on both netlists, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the committed views against the rebuilt ones, and the goals (frame rate, latency, die area). Structure, equivalence and LVS accept the spare and decap cells with no new exception or waiver. The own checks passed on the same final netlist and routed database: the four-state reset simulation, the scan shift through all 24 chains (the spare flops included) and the targets report at both corners. `runs/signoff.csv` holds R15's figures.
 
 Open:
 
-- Release 1.2 is not signed off. In R19 the ECO stage copies the adder's nine select registers by row band (their buffer trees had crossed `u_ram_hi`, whose detour the estimates missed), launches the copies from early leaves, and puts resized cells back with their orientation; on try i (2e7abce) sign-off passes equivalence, the RTL match, LVS, DRC, routing, the grid, IR drop, the gate-level bench, the `[frozen]` placement and clock tree with the listed exceptions, and the unchanged LEF, and fails setup by 0.227 ns, hold by 0.132 ns on one scan input at the fast corner, and clock slew (216 ps on 13 pins). The stage's own timer does not clock the registers behind the leaves that its session inserts (a new session on the same database does), so its repair ended at -0.012 ns by its own reading and never saw those paths; commit 5666ec2 splits the stage into a placement session and a routing and repair session, which has run only into its first repair round. The changes of ea99a01 (legalisation before the clocks are chosen, repair margin 0.5 ns) have not run through routing. The ECO's views (`views/eco/`), `[frozen]` table for its final layout, `[[goal]]` entries for its figures, record, release run and tag wait for a passing ECO (`runs/r19_clean_build_and_select_copies.rst`).
-- On the machine of R19 the whole clean `make signoff` of both releases took 2 h 46 min: the base flow 47 minutes, its sign-off run 44 minutes, the ECO stage 60 minutes beside it and the ECO's sign-off run 41 minutes. On that machine a repair round of the ECO stage takes 13 to 20 minutes (repair, legalisation, global and detailed routing of the changed nets, antenna repair, extraction).
-- The ECO's own targets (cells added, removed and moved, nets rerouted) are not yet set in its configuration. Try i's sign-off counted 986 cells added, 505 removed, 7 resized, 7 moved and 2,801 nets rerouted, with the fill and the decap taken out not counted; the targets wait for the passing layout.
+- Release 1.2 is not signed off. On R20's try j (4871ab1) sign-off passed every check but clock slew and the record: 11 clock pins of three leaves of the record engine's gated trees, whose buffers stand in the channel and whose registers stand south of `u_ram_hi`, read 150 to 188 ps at the typical corner against 150 ps. One leaf was routed again, longer, for a new register beside its buffer; the other two kept their wires and took 13 and 19% more capacitance from the patch's new wires beside them. The stage had not checked clock slew, and its typical extraction was 1/1.12 of sign-off's (`adjust_rc` scales the extracted values, not the last scaled ones). Commits 5cd7a91 and a877230 scale each corner on its own, read clock slew at the typical corner after each routing in a session with that corner alone (on try j's database with sign-off's SPEF it found the same 11 pins, worst 187.974 ps), and split a leaf with pins over 140 ps behind a new buffer. Splitting before every repair round (tries k and l) took 8 to 27 minutes a round and the rounds did not converge (try l: -0.944, -0.106, -0.300 ns), partly because legalisation put back the repair's resizes (try k) or, with the ECO's cells free to give way (3d87542), moved up to 141 of them by up to 95 um a round (try l). 360aac6 (try m) goes back to try j's stage and splits leaves only once setup and hold are met. Try l's worst path also showed two faults that remain: a select copy that the first legalisation took 283 um from its loads, across `u_ram_lo`, and a chain of 27 `rebuffer` cells that setup repair strung on a side path. The ECO's views (`views/eco/`), the `[frozen]` table for its final layout, the record, the release run and the tag wait for a passing ECO.
+- On the machine of R19 the whole clean `make signoff` of both releases took 2 h 46 min: the base flow 47 minutes, its sign-off run 44 minutes, the ECO stage 60 minutes beside it and the ECO's sign-off run 41 minutes. In R20 a repair round of the ECO stage took 8 to 15 minutes (repair, legalisation, global and detailed routing of the changed nets, antenna repair, extraction), and 22 to 27 minutes where the antenna repair could not clear a scan-enable net in three tries. The uninterrupted clean `make signoff` that must give SIGNOFF PASS for both releases waits for a passing ECO.
+- The ECO's own targets are set in `signoff/whithorn_pkf_eco.toml` with their reasons: at most 1,270 cells added (2% of release 1.1's logic cells), 600 removed, 20 resized, 20 moved and 4,000 nets rerouted. Try j's sign-off counted 1,050, 505, 9, 9 and 2,915 and passed them.
 - The arrival rule that the queue bound rests on is bounded-checked on the labeler to 270 cycles with 16 labels, not proved. The proofs do not cover the sums formed from the operands, emission reads against flush writes, a reset in mid-traffic or scan (specification, Verification).
 
 - The `clk` registers arrive over 0.708 ns at the slow corner with sign-off's extraction (2.397 to 3.105 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires (R11: 0.636 ns). The latest registers sit behind the ECO stage's split-leaf buffers, and the rest of the spread lies between leaves of the ungated tree at the east end, as analysed for release 1.0 (`runs/release_1.0.rst`). Run R13 balanced the leaves of R12 again in the ECO stage, but its commits are not in this repository, so R13 cannot be rebuilt from it, and the change is not part of any release (`runs/r13_clock_balance.rst`).
