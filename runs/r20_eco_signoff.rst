@@ -100,5 +100,5 @@ Open after R20
 - The first legalisation takes some new cells far from their places: 308 of 727 moved over 20 um, a select copy 283 um across ``u_ram_lo``, since the rows of the record channel are full. Repair buffers the copy's output on later rounds, at a cost in slack.
 - Setup repair strings chains of ``rebuffer`` cells on side paths (27 in series on try l); none was removed.
 - An antenna violation on a scan-enable net (``net19247``) that the first routing leaves resisted three antenna repair rounds in tries k and l, at 6 to 7 minutes a detailed routing.
-- The stage counts 10,124 clock pins at the typical corner (registers, clock gates, macro clock pins and the spare flops' clock pins), sign-off 9,944; both found the same 11 pins over 150 ps on try j.
+- The stage's clock slew check counts 10,124 clock pins (every input on a clock net of a cell other than a buffer, inverter or diode), sign-off's 9,944; the difference was not traced. Both found the same 11 pins over 150 ps on try j.
 - The uninterrupted clean ``make signoff`` of both releases, the ``--record`` and ``--release`` runs of the ECO configuration, ``views/eco/``, the ``[frozen]`` table of the final layout, the release record and the tag wait for a passing ECO.
