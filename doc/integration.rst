@@ -278,7 +278,7 @@ Release 1.2
 
 Release 1.2 corrects the record engine's erratum of releases 1.0 and 1.1 (interface description, Erratum of releases 1.0 and 1.1) by an ECO on release 1.1's routed database. Die, core, pins, pin order and the LEF are those of release 1.1. The change needed 132 flops and about 540 gates in the record channel, against 58 spare flops and 464 spare gates in the 29 clusters within 200 um of the record engine, so it could not be made in metal. It changes the base layers.
 
-Release 1.2 is not yet signed off, and its layout is not final. The table below gives the ECO of run R20's try j (commit 4871ab1), whose sign-off passed every check but clock slew at the typical corner (11 clock pins of three leaves that cross ``u_ram_hi``, up to 188 ps against 150 ps) and the record; the stage has since been changed to split such leaves, so these figures will change (``runs/r20_eco_signoff.rst``). The counts of cells added, removed, resized and moved and of nets rerouted are those of sign-off's ``[frozen]`` comparison with release 1.1's database, which counts neither the fill nor the decap taken out to make room.
+Release 1.2's ECO is signed off (run R20, try m at commit 360aac6, SIGNOFF PASS of its configuration with the record written) but not yet released: the uninterrupted clean build of both releases and the release run are still to come, and are to rebuild this layout exactly. The table below gives that layout. The counts of cells added, removed, resized and moved and of nets rerouted are those of sign-off's ``[frozen]`` comparison with release 1.1's database, which counts neither the fill nor the decap taken out to make room (``runs/r20_eco_signoff.rst``).
 
 The ECO copied the fan-in cones of the 84 register and clock-gate inputs whose logic changed, and added the 132 new registers. Cells that drove only the replaced logic were removed. New cells went onto free sites and onto the sites of fill and of decap taken out beside them; every cell of release 1.1 stayed in place but for nine that timing repair sized up and the legaliser moved. The changes to the layout are these.
 
@@ -291,21 +291,21 @@ The ECO copied the fan-in cones of the 84 register and clock-gate inputs whose l
    * - Registers added
      - 132 scan flops of the patch: ``older_first``, ``older_second`` (64 each), ``issue_older``, ``update_older``, ``use_older_first``, ``use_older_second``, all in ``u_record_engine``; and 33 copies of the adder's nine select registers (``*_clone*_reg``), each driving one group of the select's loads in place of its buffer tree
    * - Gates added
-     - 556 copied gates of the changed cones, 6 inverters for select loads that take a select inverted, and the buffers of timing repair for slew, setup and hold and the antenna diodes of routing (the stage's repair rounds left 313 more cells than they found)
+     - 556 copied gates of the changed cones, 6 inverters for select loads that take a select inverted, and the buffers of timing repair for slew, setup and hold and the antenna diodes of routing (the stage's repair rounds left 333 more cells than they found)
    * - Cells added in all
-     - 1,050 (goal: at most 1,270, 2% of release 1.1's logic cells)
+     - 1,070 (goal: at most 1,270, 2% of release 1.1's logic cells)
    * - Cells removed
      - 505: 420 gates, buffers and diodes that drove only the replaced logic, and 85 buffers, inverters and diodes of the selects' trees (goal: at most 600)
    * - Cells of release 1.1 resized or moved
      - 9 resized by timing repair and 9 moved by the legaliser (goal: at most 20 each)
    * - Clock tree
-     - 11 new leaves (``eco_leaf_early_*``) that clock the select registers and their copies as early as the adder's capture registers allow, and 20 new leaves (``eco_leaf_*``) for new registers that no leaf reached within 60 um; the other new registers joined leaves of their twins or the nearest leaf with room. Every other buffer of the tree is unchanged
+     - 11 new leaves (``eco_leaf_early_*``) that clock the select registers and their copies as early as the adder's capture registers allow, and 20 new leaves (``eco_leaf_*``) for new registers that no leaf reached within 60 um; the other new registers joined leaves of their twins or the nearest leaf with room. Six leaves of release 1.1 that cross ``u_ram_hi`` and read over 140 ps of clock slew at the typical corner were split: 25 of their registers now hang on new buffers (``eco_leaf_split_*``) on those leaves, about one buffer delay later. Every other buffer of the tree is unchanged; clock slew is at most 136.5 ps at the typical corner
    * - Scan chains
      - Each of the 165 new registers stands just ahead of the nearest register of the record engine, so chains in the record channel grew by up to 165 flops in all (longest chain in the ECO's scan report)
    * - Wiring
-     - 2,915 nets routed again on Metal1 to Metal5 and Via1 to Via4 (goal: at most 4,000), 3.975 m of wire against 3.827 m in release 1.1; TopMetal1 and the supply grid unchanged
+     - 2,948 nets routed again on Metal1 to Metal5 and Via1 to Via4 (goal: at most 4,000), 3.976 m of wire against 3.827 m in release 1.1; TopMetal1 and the supply grid unchanged
 
-The Liberty views of release 1.2 will be in ``views/eco/`` once it is signed off; they are not yet there. The LEF, the boundary SDC and the pin list stay those of release 1.1. The netlist, the SPEF and the GDS are those of the ECO's database.
+The Liberty views of release 1.2 are ``views/eco/whithorn_pkf_slow_1p08V_125C.lib`` and ``views/eco/whithorn_pkf_fast_1p32V_m40C.lib``, written from the ECO's database and sign-off's extraction of it (R20, try m). The LEF, the boundary SDC and the pin list stay those of release 1.1, and sign-off found the rebuilt LEF byte-identical. The netlist, the SPEF and the GDS are those of the ECO's database. A chip that took release 1.1's views renews the Liberty, netlist, SPEF and GDS; its floorplan, pins and supply connections stay. The erratum and its exposure are in the interface description (Erratum of releases 1.0 and 1.1).
 
 Test
 ----

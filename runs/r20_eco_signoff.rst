@@ -88,6 +88,28 @@ Try m, at 360aac6
 
 360aac6 goes back to try j's stage, which met setup and hold at sign-off, and keeps the typical extraction at its own scale, the clock slew check and the split: leaves are split only once setup and hold are met, then routed and extracted, and a further repair round mends what the split cost. The ECO's own cells are held again in legalisation (3d87542 reverted), and a register may again join a leaf of any span (the rule of 5cd7a91 taken out), so that the stage repeats try j up to its first split.
 
+The stage ran 62 minutes (placement 2.7 minutes) and repeated try j to the picosecond up to round 3: routed -4.761 / -0.119 ns; rounds 1 to 3 -0.650, -0.076 and +0.069 ns of setup, hold +0.030 ns; the typical extraction at its own scale changed none of the repair's choices. Then:
+
+- 19 clock pins read over 140 ps, the worst ``previous_second[37]`` at 188.0 ps. Five leaves were split (``eco_leaf_split_0`` to ``4``): ``previous_second_clk`` (three pins, two north and one south of ``u_ram_hi``, whose buffer the legaliser took 128.8 um from their centre), ``carry_clk`` (seven), ``sum_second_clk`` (four), ``previous_first_clk`` (four) and the update gate's copy (three).
+- After the split: setup +0.160 ns, hold -0.032 ns (the split registers' clocks came later), three pins at up to 140.9 ps.
+- Round 4, as repaired +0.489 / +0.030 ns, extracted +0.174 / +0.030 ns; the last three pins were split (``eco_leaf_split_5``, four pins of the update gate's leaf south of ``u_ram_hi``).
+- After that split: setup +0.167 ns, hold +0.012 ns, no clock pin over 140 ps. The stage ended there; repair added 333 cells in all.
+
+``make eco-frozen`` listed 505 removed cells, 9 moved and 25 registers of release 1.1 put on new clock nets (2,554 decap cells taken out, not listed).
+
+``signoff run signoff/whithorn_pkf_eco.toml -j 13 --record`` on try m's database, after ``make eco-frozen``, sign-off's extraction (``--only parasitics``), ``make eco-views`` and ``make eco-views-update``: **SIGNOFF PASS**, 31 checks passed; levels, faults and record not applicable (this run writes the record). DRC took 32 minutes, the whole run 35. The run wrote the ECO's rows of ``runs/signoff.csv``. Figures:
+
+- setup +0.167 ns (slow corner, ``func``; the stage read +0.167 ns), hold +0.080 / +0.056 / +0.012 ns at the slow, typical and fast corners (the stage +0.012 ns), in both modes;
+- clock slew at most 136.5 ps at the typical corner, clock skew 0.887 ns, port skew 0.240 ns;
+- cells added 1,070, removed 505, resized 9, moved 9, nets rerouted 2,948, each within its goal; 9,771 registers, 63,591 logic cells, cell area 1,469,938 um2 (69.5% of the core);
+- wire 3,975,503 um; power 140.80 mW; static drop 0.3975% (4.77 mV); DRC 0 over every rule; LVS, equivalence to the patched RTL, the RTL match and the gate-level bench pass;
+- frame rate 2,098.1 Hz, latency 1,054 cycles;
+- ``rebuilt``: the LEF byte-identical to release 1.1's, and the Liberty views equal to the committed ``views/eco/`` (renewed from this run).
+
+The own checks on the ECO's netlists and database (``make eco-checks``) pass: the four-state reset simulation on the patched RTL, the synthesised and the final netlist; the scan shift through all 24 chains (the longest 446 flops); the targets report at both corners.
+
+Try m's layout is ``runs/layout_r20.png``. Sign-off's output lines are in ``runs/r20_signoff_excerpts.txt``.
+
 CI
 --
 
@@ -96,9 +118,10 @@ CI
 Open after R20
 --------------
 
-- Release 1.2 is not signed off. Try j's layout missed only clock slew, which the stage now checks and mends by splitting leaves; whether try m's order (split once timing is met, then repair) closes timing and clock slew together is not yet known from a complete run.
+- The uninterrupted clean ``make signoff`` of both releases at the commit that carries try m's ``[frozen]`` table, views and record has not run. It is to rebuild release 1.1 and try m's ECO exactly (try m repeated try j to the picosecond from the same inputs), with ``ECO_SIGNOFF_ARGS=--release`` now that the ECO's record is committed; then the release record and the tag ``release-1.2``.
+- The split that puts ``previous_second[34]``, ``[35]`` and ``[37]`` behind one buffer takes pins on both sides of ``u_ram_hi`` (the legaliser placed the buffer 128.8 um from their centre); the three met the aim at sign-off, but a split should group the slow pins by side.
 - The first legalisation takes some new cells far from their places: 308 of 727 moved over 20 um, a select copy 283 um across ``u_ram_lo``, since the rows of the record channel are full. Repair buffers the copy's output on later rounds, at a cost in slack.
 - Setup repair strings chains of ``rebuffer`` cells on side paths (27 in series on try l); none was removed.
 - An antenna violation on a scan-enable net (``net19247``) that the first routing leaves resisted three antenna repair rounds in tries k and l, at 6 to 7 minutes a detailed routing.
 - The stage's clock slew check counts 10,124 clock pins (every input on a clock net of a cell other than a buffer, inverter or diode), sign-off's 9,944; the difference was not traced. Both found the same 11 pins over 150 ps on try j.
-- The uninterrupted clean ``make signoff`` of both releases, the ``--record`` and ``--release`` runs of the ECO configuration, ``views/eco/``, the ``[frozen]`` table of the final layout, the release record and the tag wait for a passing ECO.
+- Hold at the fast corner is +0.012 ns, below the +0.030 ns margin that repair aims at: the last split came after the last repair.

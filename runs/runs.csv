@@ -59,3 +59,5 @@ R20,4871ab1,eco,0.069,,0.030,0,0,,"ECO try j, the two-session stage: routed -4.7
 R20,4871ab1,sign-off,0.069,,0.030,,0,1469539,"ECO try j sign-off: SIGNOFF FAIL, 30 passed; clock slew 188 ps at the typical corner on 11 pins of three leaves across u_ram_hi; record row missing; cells added 1,050, removed 505, resized 9, moved 9, nets rerouted 2,915"
 R20,a877230,eco,,,,,,,"ECO try k: typical extraction at its own scale, 22 clock pins over 140 ps after routing, six leaves split before round 1; rounds -0.598, -0.289, -0.342 ns, the repair's resizes put back by legalisation; stopped in round 4"
 R20,3d87542,eco,,,,,,,"ECO try l: the ECO's cells free to give way (up to 141 a round, by up to 95 um); rounds -0.944, -0.106, -0.300 ns; stopped in round 4"
+R20,360aac6,eco,0.167,,0.012,0,0,,"ECO try m: try j's rounds to the picosecond (-0.650, -0.076, +0.069 ns), then five leaves split (19 clock pins over 140 ps), round 4 +0.174 ns, one more leaf split: +0.167 / +0.012 ns, no clock pin over 140 ps at the typical corner"
+R20,360aac6,sign-off,0.167,,0.012,,0,1469938,"ECO try m sign-off with --record: SIGNOFF PASS, 31 passed; clock slew 136.5 ps; cells added 1,070, removed 505, resized 9, moved 9, nets rerouted 2,948; 140.80 mW; own checks pass"

@@ -6,7 +6,7 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 The picture is the routed layout of run R15 (the base layers of release 1.1, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band, the 70 spare clusters as red squares and the decap in green.
 
-**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the ECO stage (`make eco`) are in the repository. Release 1.2 is not signed off. In run R20 (`runs/r20_eco_signoff.rst`) the two-session stage at 4871ab1 (try j) passed every sign-off check but clock slew and the record, which waits for a pass: setup +0.069 ns and hold +0.030 ns at sign-off, equal to the stage's own reading, DRC, LVS, equivalence, the `[frozen]` table and the unchanged LEF; 11 clock pins read 150 to 188 ps at the typical corner against 150 ps, on three leaves that cross `u_ram_hi`. The stage now checks clock slew at the typical corner and splits slow leaves (5cd7a91, 360aac6), and its typical extraction, which had been 1/1.12 of sign-off's, is at its own scale. Tries k and l, which split leaves before every repair round, did not converge; try m (360aac6) splits only once timing is met, and no complete run of it is in this commit. Figures of release 1.2 below come from runs at commits 37d49fd (R16), 7006a0d (R17), 01008c0 to 5de29f4 (R18), cdf4723 to 2e7abce (R19) and 4871ab1 to 360aac6 (R20).
+**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the ECO stage (`make eco`) are in the repository. In run R20 (`runs/r20_eco_signoff.rst`) the ECO stage at 360aac6 (try m), run on the release 1.1 database of R19's clean build, gave **SIGNOFF PASS** for the ECO's configuration (`signoff/whithorn_pkf_eco.toml`) in both modes at every corner, 31 checks passed, with `--record`, which wrote the ECO's rows of `runs/signoff.csv`; the own checks pass on its netlists and database. Its `[frozen]` table and Liberty views (`views/eco/`) are committed from that run, and the LEF is release 1.1's, byte for byte. Release 1.2 is not yet released: the uninterrupted clean `make signoff` of both releases at this commit, the ECO's `--release` run, the release record and the tag are open (Closed and open). Figures of release 1.2 below come from runs at commits 37d49fd (R16), 7006a0d (R17), 01008c0 to 5de29f4 (R18), cdf4723 to 2e7abce (R19) and 4871ab1 to 360aac6 (R20).
 
 Release 1.1 is signed off and recorded (`runs/release_1.1.rst`), and R19 rebuilt it in one uninterrupted `make signoff` from a clean checkout (cdf4723) with SIGNOFF PASS and every recorded figure equal to R15's. Its base layers carry 55,925 decap cells and 70 clusters of spare cells. R15, a clean build, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run (30 checks passed, four not applicable, nothing pending, DRC over all 862 rules), which wrote `runs/signoff.csv`. `signoff run --release` on the same database then gave SIGNOFF PASS with 31 checks passed and the record 17 of 17, and the own checks pass on the same database.
 
@@ -63,17 +63,22 @@ R18's ECO (try e at commit c933b16, `runs/r18_eco_routing_and_repair.rst`): the 
 
 R19's ECO (try i at commit 2e7abce, `runs/r19_clean_build_and_select_copies.rst`): the same cones; the nine select registers of the adder copied 33 times by row band, with six inverters for the loads that took a select inverted, 10 early leaves and 13 new leaves, 165 registers put into the scan chains. Five repair rounds read -0.424, -0.237, -0.113, -0.005 and -0.012 ns on the session's extraction, which missed the paths of the registers behind the session's own leaves; sign-off reads -0.227 ns. `runs/layout_r19.png` is that layout.
 
-R20's ECO (`runs/r20_eco_signoff.rst`): try j at 4871ab1 ran the two-session stage in 38 minutes; its rounds read -0.650, -0.076 and +0.069 ns on the stage's extraction; a new session on round 1's database read the same -0.650 ns, and sign-off the same +0.069 ns on the final one. Its sign-off passed 30 checks, with setup +0.069 ns and hold +0.030 ns at every corner in both modes, and failed clock slew (11 pins, up to 188 ps at the typical corner) and the record. Figures: 1,050 cells added, 505 removed, 9 resized, 9 moved, 2,915 nets rerouted, 3.975 m of wire, 140.81 mW. `runs/layout_r20.png` is try j's layout.
+R20's ECO (`runs/r20_eco_signoff.rst`): try j at 4871ab1 ran the two-session stage in 38 minutes; its rounds read -0.650, -0.076 and +0.069 ns on the stage's extraction; a new session on round 1's database read the same -0.650 ns, and sign-off the same +0.069 ns on the final one. Its sign-off passed 30 checks, with setup +0.069 ns and hold +0.030 ns at every corner in both modes, and failed clock slew (11 pins, up to 188 ps at the typical corner) and the record. Figures: 1,050 cells added, 505 removed, 9 resized, 9 moved, 2,915 nets rerouted, 3.975 m of wire, 140.81 mW. 
+
+Try m (360aac6) repeated try j to the picosecond up to round 3, then split five clock leaves with pins over 140 ps at the typical corner, repaired once more (+0.174 ns) and split one more leaf, and ended at +0.167 / +0.012 ns with no clock pin over 140 ps. Its sign-off with `--record`: SIGNOFF PASS, 31 checks passed; setup +0.167 ns, hold +0.080, +0.056 and +0.012 ns at the slow, typical and fast corners; clock slew at most 136.5 ps; 1,070 cells added, 505 removed, 9 resized, 9 moved, 2,948 nets rerouted, each within the ECO's goals; 3.976 m of wire; 140.80 mW; static drop 0.3975%; DRC 0; LVS, equivalence to the patched RTL and the gate-level bench pass; frame rate 2,098.1 Hz and latency 1,054 cycles. `runs/layout_r20.png` is try m's layout.
 
 ## Closed and open
 
 Closed in R15, the clean build of the 1.1 base layers, with SIGNOFF PASS in its whole sign-off run (`--record`): setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew, capacitance and fanout, clock slew, equivalence, the RTL match, structure, crossings, the gate-level bench on both netlists, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the committed views against the rebuilt ones, and the goals (frame rate, latency, die area). Structure, equivalence and LVS accept the spare and decap cells with no new exception or waiver. The own checks passed on the same final netlist and routed database: the four-state reset simulation, the scan shift through all 24 chains (the spare flops included) and the targets report at both corners. `runs/signoff.csv` holds R15's figures.
 
+Closed for the ECO of release 1.2 in R20 (try m at 360aac6, `runs/r20_eco_signoff.rst`), with SIGNOFF PASS of `signoff/whithorn_pkf_eco.toml` in its whole run with `--record`: setup, hold, recovery and removal at every corner in both modes, port budgets, slew, capacitance, fanout and clock slew, equivalence to the patched RTL, the RTL match, structure, crossings, the gate-level bench on both netlists with the erratum's cases, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the `[frozen]` comparison with release 1.1's database (ports, pins, pin order, outline, placement and clock tree, with the listed exceptions), the views against the committed ones (the LEF release 1.1's), and the goals, the ECO's own included. The own checks passed on the ECO's netlists and database. `runs/signoff.csv` holds its figures as the `whithorn_pkf_eco` rows.
+
 Open:
 
-- Release 1.2 is not signed off. On R20's try j (4871ab1) sign-off passed every check but clock slew and the record: 11 clock pins of three leaves of the record engine's gated trees, whose buffers stand in the channel and whose registers stand south of `u_ram_hi`, read 150 to 188 ps at the typical corner against 150 ps. One leaf was routed again, longer, for a new register beside its buffer; the other two kept their wires and took 13 and 19% more capacitance from the patch's new wires beside them. The stage had not checked clock slew, and its typical extraction was 1/1.12 of sign-off's (`adjust_rc` scales the extracted values, not the last scaled ones). Commits 5cd7a91 and a877230 scale each corner on its own, read clock slew at the typical corner after each routing in a session with that corner alone (on try j's database with sign-off's SPEF it found the same 11 pins, worst 187.974 ps), and split a leaf with pins over 140 ps behind a new buffer. Splitting before every repair round (tries k and l) took 8 to 27 minutes a round and the rounds did not converge (try l: -0.944, -0.106, -0.300 ns), partly because legalisation put back the repair's resizes (try k) or, with the ECO's cells free to give way (3d87542), moved up to 141 of them by up to 95 um a round (try l). 360aac6 (try m) goes back to try j's stage and splits leaves only once setup and hold are met. Try l's worst path also showed two faults that remain: a select copy that the first legalisation took 283 um from its loads, across `u_ram_lo`, and a chain of 27 `rebuffer` cells that setup repair strung on a side path. The ECO's views (`views/eco/`), the `[frozen]` table for its final layout, the record, the release run and the tag wait for a passing ECO.
-- On the machine of R19 the whole clean `make signoff` of both releases took 2 h 46 min: the base flow 47 minutes, its sign-off run 44 minutes, the ECO stage 60 minutes beside it and the ECO's sign-off run 41 minutes. In R20 a repair round of the ECO stage took 8 to 15 minutes (repair, legalisation, global and detailed routing of the changed nets, antenna repair, extraction), and 22 to 27 minutes where the antenna repair could not clear a scan-enable net in three tries. The uninterrupted clean `make signoff` that must give SIGNOFF PASS for both releases waits for a passing ECO.
-- The ECO's own targets are set in `signoff/whithorn_pkf_eco.toml` with their reasons: at most 1,270 cells added (2% of release 1.1's logic cells), 600 removed, 20 resized, 20 moved and 4,000 nets rerouted. Try j's sign-off counted 1,050, 505, 9, 9 and 2,915 and passed them.
+- Release 1.2 is signed off as an ECO (R20's try m, SIGNOFF PASS with `--record`) but not released. Open: one uninterrupted `THREADS=12 make signoff ECO_SIGNOFF_ARGS=--release` from a clean checkout of this commit, which must rebuild release 1.1 and try m's ECO exactly and give SIGNOFF PASS for both, then the release record `runs/release_1.2.rst`, the tag `release-1.2`, and a targets table from the ECO's sign-off. Try m ran on the release 1.1 database of R19's clean build (whose sign-off figures equal R15's), with the ECO's synthesis and cones copied from that build's directory, which `make eco` writes again byte for byte.
+- In the ECO, the split that put `previous_second[34]`, `[35]` and `[37]` behind one buffer took pins on both sides of `u_ram_hi` (the legaliser placed the buffer 128.8 um from their centre); they met the aim at sign-off, but a split should group slow pins by side. Hold at the fast corner is +0.012 ns, below the +0.030 ns that repair aims at, since the last split came after the last repair. The first legalisation moves 308 of 727 new cells over 20 um (a select copy 283 um across `u_ram_lo`), because the rows of the record channel are full, and setup repair strings `rebuffer` chains on side paths (27 in series on try l); neither was changed. Tries k and l, which split leaves before every round or let the ECO's cells give way, did not converge (`runs/r20_eco_signoff.rst`).
+- On the machine of R19 the whole clean `make signoff` of both releases took 2 h 46 min: the base flow 47 minutes, its sign-off run 44 minutes, the ECO stage 60 minutes beside it and the ECO's sign-off run 41 minutes. In R20 a repair round of the ECO stage took 8 to 15 minutes (repair, legalisation, global and detailed routing of the changed nets, antenna repair, extraction), and 22 to 27 minutes where the antenna repair could not clear a scan-enable net in three tries. On this machine try m's stage took 62 minutes and its sign-off run 35 (DRC 32).
+- The ECO's own targets are set in `signoff/whithorn_pkf_eco.toml` with their reasons: at most 1,270 cells added (2% of release 1.1's logic cells), 600 removed, 20 resized, 20 moved and 4,000 nets rerouted. Try m's sign-off counted 1,070, 505, 9, 9 and 2,948.
 - The arrival rule that the queue bound rests on is bounded-checked on the labeler to 270 cycles with 16 labels, not proved. The proofs do not cover the sums formed from the operands, emission reads against flush writes, a reset in mid-traffic or scan (specification, Verification).
 
 - The `clk` registers arrive over 0.708 ns at the slow corner with sign-off's extraction (2.397 to 3.105 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires (R11: 0.636 ns). The latest registers sit behind the ECO stage's split-leaf buffers, and the rest of the spread lies between leaves of the ungated tree at the east end, as analysed for release 1.0 (`runs/release_1.0.rst`). Run R13 balanced the leaves of R12 again in the ECO stage, but its commits are not in this repository, so R13 cannot be rebuilt from it, and the change is not part of any release (`runs/r13_clock_balance.rst`).
@@ -91,7 +96,7 @@ Open:
 |---|---|---|---|
 | 1.0 | 0549e67 | `git checkout 0549e67`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/`. R12 built it so in 2 h 54 min. | carries it |
 | 1.1 | tag `release-1.1` | `git checkout release-1.1`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/` (see `runs/release_1.1.rst`) | carries it |
-| 1.2 | not yet tagged | `THREADS=12 make signoff` from an empty `build/` builds release 1.1 from `rtl/`, then the ECO (`make eco`) on its final database, and runs both sign-off configurations and the own checks on both; R19 ran it at cdf4723 in 2 h 46 min, with SIGNOFF PASS for release 1.1 and not yet for the ECO | corrected |
+| 1.2 | not yet tagged | `THREADS=12 make signoff ECO_SIGNOFF_ARGS=--release` from an empty `build/` builds release 1.1 from `rtl/`, then the ECO (`make eco`) on its final database, and runs both sign-off configurations and the own checks on both. R19 ran `make signoff` at cdf4723 in 2 h 46 min (release 1.1 passed); R20's try m gave SIGNOFF PASS for the ECO on R19's release 1.1 database; the uninterrupted run at this commit has not run | corrected |
 
 ## Building, checking and taking the views
 
