@@ -113,7 +113,7 @@ Try m's layout is ``runs/layout_r20.png``. Sign-off's output lines are in ``runs
 CI
 --
 
-``.ci/run`` passed on a clean clone of 3d87542 with an empty HOME in 13 minutes (``make test``, which does not run the ECO stage).
+``.ci/run`` passed on a clean clone of 3d87542 with an empty HOME in 13 minutes, and on one of 2f3adc7 (the ECO's record, ``[frozen]`` table and views committed) in 14 minutes beside a sign-off run. ``make test`` does not run the ECO stage.
 
 Open after R20
 --------------

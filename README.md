@@ -14,7 +14,7 @@ Release 1.0 is commit 0549e67 as built by run R12 (`runs/release_1.0.rst`): no d
 
 ## Targets
 
-Figures come from run R15, the clean build of the 1.1 base layers whose whole sign-off run wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r15_decap_and_spares.rst`), unless the row names another run. The own checks (reset, scan, targets) ran on the same final database. CI (`.ci/run`) passed on a clean clone of 3d87542 with an empty HOME in 13 minutes (R20); later commits change the ECO stage, which `make test` does not run, and documents.
+Figures come from run R15, the clean build of the 1.1 base layers whose whole sign-off run wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r15_decap_and_spares.rst`), unless the row names another run. The own checks (reset, scan, targets) ran on the same final database. CI (`.ci/run`) passed on a clean clone of 2f3adc7, which holds the ECO's record, `[frozen]` table and views, with an empty HOME in 14 minutes, beside a sign-off run (R20).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
