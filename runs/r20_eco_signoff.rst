@@ -108,6 +108,8 @@ The stage ran 62 minutes (placement 2.7 minutes) and repeated try j to the picos
 
 The own checks on the ECO's netlists and database (``make eco-checks``) pass: the four-state reset simulation on the patched RTL, the synthesised and the final netlist; the scan shift through all 24 chains (the longest 446 flops); the targets report at both corners.
 
+Once the record was committed (2f3adc7), ``signoff run signoff/whithorn_pkf_eco.toml -j 13 --release`` on the same database and extraction gave **SIGNOFF PASS** with 32 checks passed (the record check 17 of 17, every figure equal to the record) and levels and faults not applicable, in 24 minutes (DRC 15 minutes).
+
 Try m's layout is ``runs/layout_r20.png``. Sign-off's output lines are in ``runs/r20_signoff_excerpts.txt``.
 
 CI
@@ -118,7 +120,7 @@ CI
 Open after R20
 --------------
 
-- The uninterrupted clean ``make signoff`` of both releases at the commit that carries try m's ``[frozen]`` table, views and record has not run. It is to rebuild release 1.1 and try m's ECO exactly (try m repeated try j to the picosecond from the same inputs), with ``ECO_SIGNOFF_ARGS=--release`` now that the ECO's record is committed; then the release record and the tag ``release-1.2``.
+- The uninterrupted clean ``make signoff`` of both releases at the commit that carries try m's ``[frozen]`` table, views and record has not run. It is to rebuild release 1.1 and try m's ECO exactly (try m repeated try j to the picosecond from the same inputs), with ``ECO_SIGNOFF_ARGS=--release``; then the release record ``runs/release_1.2.rst`` and the tag ``release-1.2``. The ``--release`` run above was made on try m's database, which was built from R19's clean release 1.1 database and that build's ECO synthesis and cones, not in one uninterrupted run.
 - The split that puts ``previous_second[34]``, ``[35]`` and ``[37]`` behind one buffer takes pins on both sides of ``u_ram_hi`` (the legaliser placed the buffer 128.8 um from their centre); the three met the aim at sign-off, but a split should group the slow pins by side.
 - The first legalisation takes some new cells far from their places: 308 of 727 moved over 20 um, a select copy 283 um across ``u_ram_lo``, since the rows of the record channel are full. Repair buffers the copy's output on later rounds, at a cost in slack.
 - Setup repair strings chains of ``rebuffer`` cells on side paths (27 in series on try l); none was removed.

@@ -61,3 +61,4 @@ R20,a877230,eco,,,,,,,"ECO try k: typical extraction at its own scale, 22 clock 
 R20,3d87542,eco,,,,,,,"ECO try l: the ECO's cells free to give way (up to 141 a round, by up to 95 um); rounds -0.944, -0.106, -0.300 ns; stopped in round 4"
 R20,360aac6,eco,0.167,,0.012,0,0,,"ECO try m: try j's rounds to the picosecond (-0.650, -0.076, +0.069 ns), then five leaves split (19 clock pins over 140 ps), round 4 +0.174 ns, one more leaf split: +0.167 / +0.012 ns, no clock pin over 140 ps at the typical corner"
 R20,360aac6,sign-off,0.167,,0.012,,0,1469938,"ECO try m sign-off with --record: SIGNOFF PASS, 31 passed; clock slew 136.5 ps; cells added 1,070, removed 505, resized 9, moved 9, nets rerouted 2,948; 140.80 mW; own checks pass"
+R20,2f3adc7,sign-off,0.167,,0.012,,0,1469938,"ECO try m, --release run on the same database after the record was committed: SIGNOFF PASS, 32 passed, record 17 of 17"

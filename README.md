@@ -6,7 +6,7 @@ Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a fla
 
 The picture is the routed layout of run R15 (the base layers of release 1.1, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band, the 70 spare clusters as red squares and the decap in green.
 
-**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the ECO stage (`make eco`) are in the repository. In run R20 (`runs/r20_eco_signoff.rst`) the ECO stage at 360aac6 (try m), run on the release 1.1 database of R19's clean build, gave **SIGNOFF PASS** for the ECO's configuration (`signoff/whithorn_pkf_eco.toml`) in both modes at every corner, 31 checks passed, with `--record`, which wrote the ECO's rows of `runs/signoff.csv`; the own checks pass on its netlists and database. Its `[frozen]` table and Liberty views (`views/eco/`) are committed from that run, and the LEF is release 1.1's, byte for byte. Release 1.2 is not yet released: the uninterrupted clean `make signoff` of both releases at this commit, the ECO's `--release` run, the release record and the tag are open (Closed and open). Figures of release 1.2 below come from runs at commits 37d49fd (R16), 7006a0d (R17), 01008c0 to 5de29f4 (R18), cdf4723 to 2e7abce (R19) and 4871ab1 to 360aac6 (R20).
+**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the ECO stage (`make eco`) are in the repository. In run R20 (`runs/r20_eco_signoff.rst`) the ECO stage at 360aac6 (try m), run on the release 1.1 database of R19's clean build, gave **SIGNOFF PASS** for the ECO's configuration (`signoff/whithorn_pkf_eco.toml`) in both modes at every corner, 31 checks passed, with `--record`, which wrote the ECO's rows of `runs/signoff.csv`; the own checks pass on its netlists and database. Its `[frozen]` table and Liberty views (`views/eco/`) are committed from that run, and the LEF is release 1.1's, byte for byte. With the record committed, `signoff run --release` of the ECO's configuration on the same database gave SIGNOFF PASS, 32 checks passed, the record 17 of 17. Release 1.2 is not yet released: the uninterrupted clean `make signoff` of both releases at this commit, the release record and the tag are open (Closed and open). Figures of release 1.2 below come from runs at commits 37d49fd (R16), 7006a0d (R17), 01008c0 to 5de29f4 (R18), cdf4723 to 2e7abce (R19) and 4871ab1 to 360aac6 (R20).
 
 Release 1.1 is signed off and recorded (`runs/release_1.1.rst`), and R19 rebuilt it in one uninterrupted `make signoff` from a clean checkout (cdf4723) with SIGNOFF PASS and every recorded figure equal to R15's. Its base layers carry 55,925 decap cells and 70 clusters of spare cells. R15, a clean build, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run (30 checks passed, four not applicable, nothing pending, DRC over all 862 rules), which wrote `runs/signoff.csv`. `signoff run --release` on the same database then gave SIGNOFF PASS with 31 checks passed and the record 17 of 17, and the own checks pass on the same database.
 
@@ -75,7 +75,7 @@ Closed for the ECO of release 1.2 in R20 (try m at 360aac6, `runs/r20_eco_signof
 
 Open:
 
-- Release 1.2 is signed off as an ECO (R20's try m, SIGNOFF PASS with `--record`) but not released. Open: one uninterrupted `THREADS=12 make signoff ECO_SIGNOFF_ARGS=--release` from a clean checkout of this commit, which must rebuild release 1.1 and try m's ECO exactly and give SIGNOFF PASS for both, then the release record `runs/release_1.2.rst`, the tag `release-1.2`, and a targets table from the ECO's sign-off. Try m ran on the release 1.1 database of R19's clean build (whose sign-off figures equal R15's), with the ECO's synthesis and cones copied from that build's directory, which `make eco` writes again byte for byte.
+- Release 1.2 is signed off as an ECO (R20's try m, SIGNOFF PASS with `--record`, then with `--release` against the committed record) but not released. Open: one uninterrupted `THREADS=12 make signoff ECO_SIGNOFF_ARGS=--release` from a clean checkout of this commit, which must rebuild release 1.1 and try m's ECO exactly and give SIGNOFF PASS for both, then the release record `runs/release_1.2.rst`, the tag `release-1.2`, and a targets table from the ECO's sign-off. Try m ran on the release 1.1 database of R19's clean build (whose sign-off figures equal R15's), with the ECO's synthesis and cones copied from that build's directory, which `make eco` writes again byte for byte.
 - In the ECO, the split that put `previous_second[34]`, `[35]` and `[37]` behind one buffer took pins on both sides of `u_ram_hi` (the legaliser placed the buffer 128.8 um from their centre); they met the aim at sign-off, but a split should group slow pins by side. Hold at the fast corner is +0.012 ns, below the +0.030 ns that repair aims at, since the last split came after the last repair. The first legalisation moves 308 of 727 new cells over 20 um (a select copy 283 um across `u_ram_lo`), because the rows of the record channel are full, and setup repair strings `rebuffer` chains on side paths (27 in series on try l); neither was changed. Tries k and l, which split leaves before every round or let the ECO's cells give way, did not converge (`runs/r20_eco_signoff.rst`).
 - On the machine of R19 the whole clean `make signoff` of both releases took 2 h 46 min: the base flow 47 minutes, its sign-off run 44 minutes, the ECO stage 60 minutes beside it and the ECO's sign-off run 41 minutes. In R20 a repair round of the ECO stage took 8 to 15 minutes (repair, legalisation, global and detailed routing of the changed nets, antenna repair, extraction), and 22 to 27 minutes where the antenna repair could not clear a scan-enable net in three tries. On this machine try m's stage took 62 minutes and its sign-off run 35 (DRC 32).
 - The ECO's own targets are set in `signoff/whithorn_pkf_eco.toml` with their reasons: at most 1,270 cells added (2% of release 1.1's logic cells), 600 removed, 20 resized, 20 moved and 4,000 nets rerouted. Try m's sign-off counted 1,070, 505, 9, 9 and 2,948.
