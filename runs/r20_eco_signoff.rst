@@ -108,7 +108,7 @@ The stage ran 62 minutes (placement 2.7 minutes) and repeated try j to the picos
 
 The own checks on the ECO's netlists and database (``make eco-checks``) pass: the four-state reset simulation on the patched RTL, the synthesised and the final netlist; the scan shift through all 24 chains (the longest 446 flops); the targets report at both corners.
 
-Once the record was committed (2f3adc7), ``signoff run signoff/whithorn_pkf_eco.toml -j 13 --release`` on the same database and extraction gave **SIGNOFF PASS** with 32 checks passed (the record check 17 of 17, every figure equal to the record) and levels and faults not applicable, in 24 minutes (DRC 15 minutes).
+Once the record was committed (2f3adc7), ``signoff run signoff/whithorn_pkf_eco.toml -j 13 --release`` on the same database and extraction gave **SIGNOFF PASS** with 32 checks passed (the record check 17 of 17, every figure equal to the record) and levels and faults not applicable, in 15 minutes (DRC 14.6 minutes of it).
 
 Try m's layout is ``runs/layout_r20.png``. Sign-off's output lines are in ``runs/r20_signoff_excerpts.txt``.
 
