@@ -307,6 +307,41 @@ The ECO copied the fan-in cones of the 84 register and clock-gate inputs whose l
 
 The Liberty views of release 1.2 are ``views/eco/whithorn_pkf_slow_1p08V_125C.lib`` and ``views/eco/whithorn_pkf_fast_1p32V_m40C.lib``, written from the ECO's database and sign-off's extraction of it (R20, try m). The LEF, the boundary SDC and the pin list stay those of release 1.1, and sign-off found the rebuilt LEF byte-identical. The netlist, the SPEF and the GDS are those of the ECO's database. A chip that took release 1.1's views renews the Liberty, netlist, SPEF and GDS; its floorplan, pins and supply connections stay. The erratum and its exposure are in the interface description (Erratum of releases 1.0 and 1.1).
 
+The port arcs moved between the two releases although no port's logic changed. ``make eco-views-compare`` compares the committed views of the two releases table by table (``runs/views_1.1_to_1.2.txt``); in nanoseconds, release 1.2 less release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Arc
+     - Kind
+     - Slow
+     - Fast
+   * - ``m_peak_tready`` to ``clk``
+     - setup, rising data
+     - -0.201
+     - -0.067
+   * - ``rst_n`` to ``clk``
+     - setup, falling data
+     - +0.194
+     - +0.080
+   * - ``clk`` to ``m_axis_tdata[1]``
+     - clock to output, rising
+     - +0.134
+     - +0.046
+   * - ``clk`` to ``m_peak_tdata[18]``
+     - clock to output, rising
+     - +0.089
+     - +0.031
+   * - every other arc
+     - 
+     - within 0.08
+     - within 0.03
+
+The largest output change was traced: the ECO's router took the net from ``u_pixel_out.m_axis_tdata[1]_reg`` to its output buffer again, on a longer way through Metal5 (59 fF against 42 fF at the slow corner with sign-off's extraction), so that the register's clock-to-output grew from 0.502 to 0.579 ns, and the register's clock came 20 ps later. The other differences were not traced one by one. Every port still meets its budget at every corner (sign-off's port budget check, R20). A chip that timed its paths to the block on release 1.1's views times them again on release 1.2's.
+
+The views of release 1.2 were read back as those of release 1.1 were (below), on the ECO's database and sign-off's extraction of it (R20, try m, ``runs/r20_eco_readback.txt``): the input arcs agree exactly with the block's own timing, and the views give every clock-to-output 22 to 25 ps later than the block at the slow corner and 9 to 11 ps later at the fast one, as for release 1.1.
+
 Test
 ----
 

@@ -9,7 +9,7 @@ ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C
 # --record or --release for the ECO's sign-off run
 ECO_SIGNOFF_ARGS ?=
 
-.PHONY: eco-rtl eco-synth eco eco-views eco-views-update eco-signoff eco-checks eco-function eco-frozen
+.PHONY: eco-rtl eco-synth eco eco-views eco-views-update eco-signoff eco-checks eco-function eco-frozen eco-views-compare
 
 eco-rtl: $(ECO_RTL)/.patched
 eco-synth: $(ECO_OUT)/synth.v
@@ -102,3 +102,13 @@ eco-frozen: $(ECO_OUT)/final.odb
 eco-views-update:
 	@mkdir -p views/eco
 	cp $(ECO_OUT)/views/$(VIEW)_$(VIEWS_NAME_slow).lib $(ECO_OUT)/views/$(VIEW)_$(VIEWS_NAME_fast).lib views/eco/
+
+# The arcs of release 1.2's committed Liberty views against release 1.1's,
+# the largest differences first, at each corner
+eco-views-compare:
+	@status=0; \
+	for name in slow_1p08V_125C fast_1p32V_m40C; do \
+	    echo "Liberty at $$name: views/$(TOP)_$$name.lib (release 1.1) to views/eco/$(TOP)_$$name.lib (release 1.2)"; \
+	    python3 scripts/liberty_compare.py views/$(TOP)_$$name.lib views/eco/$(TOP)_$$name.lib 20 || status=1; \
+	done; \
+	exit $$status
