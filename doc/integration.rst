@@ -278,7 +278,7 @@ Release 1.2
 
 Release 1.2 corrects the record engine's erratum of releases 1.0 and 1.1 (interface description, Erratum of releases 1.0 and 1.1) by an ECO on release 1.1's routed database. Die, core, pins, pin order and the LEF are those of release 1.1. The change needed 132 flops and about 540 gates in the record channel, against 58 spare flops and 464 spare gates in the 29 clusters within 200 um of the record engine, so it could not be made in metal. It changes the base layers.
 
-Release 1.2's ECO is signed off (run R20, try m at commit 360aac6, SIGNOFF PASS of its configuration with the record written) but not yet released: the uninterrupted clean build of both releases and the release run are still to come, and are to rebuild this layout exactly. The table below gives that layout. The counts of cells added, removed, resized and moved and of nets rerouted are those of sign-off's ``[frozen]`` comparison with release 1.1's database, which counts neither the fill nor the decap taken out to make room (``runs/r20_eco_signoff.rst``).
+Release 1.2 is the commit tagged ``release-1.2`` (``runs/release_1.2.rst``). Run R21, one uninterrupted build of both releases from a clean checkout, gave SIGNOFF PASS with ``--release`` for release 1.1 and for the ECO, and rebuilt R20's try m, from which the ECO's views and record were taken, byte for byte. The table below gives that layout. The counts of cells added, removed, resized and moved and of nets rerouted are those of sign-off's ``[frozen]`` comparison with release 1.1's database, which counts neither the fill nor the decap taken out to make room (``runs/r20_eco_signoff.rst``, ``runs/release_1.2.rst``).
 
 The ECO copied the fan-in cones of the 84 register and clock-gate inputs whose logic changed, and added the 132 new registers. Cells that drove only the replaced logic were removed. New cells went onto free sites and onto the sites of fill and of decap taken out beside them; every cell of release 1.1 stayed in place but for nine that timing repair sized up and the legaliser moved. The changes to the layout are these.
 
@@ -305,7 +305,7 @@ The ECO copied the fan-in cones of the 84 register and clock-gate inputs whose l
    * - Wiring
      - 2,948 nets routed again on Metal1 to Metal5 and Via1 to Via4 (goal: at most 4,000), 3.976 m of wire against 3.827 m in release 1.1; TopMetal1 and the supply grid unchanged
 
-The Liberty views of release 1.2 are ``views/eco/whithorn_pkf_slow_1p08V_125C.lib`` and ``views/eco/whithorn_pkf_fast_1p32V_m40C.lib``, written from the ECO's database and sign-off's extraction of it (R20, try m). The LEF, the boundary SDC and the pin list stay those of release 1.1, and sign-off found the rebuilt LEF byte-identical. The netlist, the SPEF and the GDS are those of the ECO's database. A chip that took release 1.1's views renews the Liberty, netlist, SPEF and GDS; its floorplan, pins and supply connections stay. The erratum and its exposure are in the interface description (Erratum of releases 1.0 and 1.1).
+The Liberty views of release 1.2 are ``views/eco/whithorn_pkf_slow_1p08V_125C.lib`` and ``views/eco/whithorn_pkf_fast_1p32V_m40C.lib``, written from the ECO's database and sign-off's extraction of it (R20's try m; R21 rebuilt them byte for byte). The LEF, the boundary SDC and the pin list stay those of release 1.1, and sign-off found the rebuilt LEF byte-identical. The netlist, the SPEF and the GDS are those of the ECO's database. A chip that took release 1.1's views renews the Liberty, netlist, SPEF and GDS; its floorplan, pins and supply connections stay. The erratum and its exposure are in the interface description (Erratum of releases 1.0 and 1.1).
 
 The port arcs moved between the two releases although no port's logic changed. ``make eco-views-compare`` compares the committed views of the two releases table by table (``runs/views_1.1_to_1.2.txt``); in nanoseconds, release 1.2 less release 1.1:
 

@@ -62,3 +62,6 @@ R20,3d87542,eco,,,,,,,"ECO try l: the ECO's cells free to give way (up to 141 a 
 R20,360aac6,eco,0.167,,0.012,0,0,,"ECO try m: try j's rounds to the picosecond (-0.650, -0.076, +0.069 ns), then five leaves split (19 clock pins over 140 ps), round 4 +0.174 ns, one more leaf split: +0.167 / +0.012 ns, no clock pin over 140 ps at the typical corner"
 R20,360aac6,sign-off,0.167,,0.012,,0,1469938,"ECO try m sign-off with --record: SIGNOFF PASS, 31 passed; clock slew 136.5 ps; cells added 1,070, removed 505, resized 9, moved 9, nets rerouted 2,948; 140.80 mW; own checks pass"
 R20,2f3adc7,sign-off,0.167,,0.012,,0,1469938,"ECO try m, --release run on the same database after the record was committed: SIGNOFF PASS, 32 passed, record 17 of 17"
+R21,d4d8f4a,sign-off,0.160,,0.018,,0,1454309,"Uninterrupted clean THREADS=12 make signoff with --release for both releases, 2 h 8 min: release 1.1 SIGNOFF PASS, 31 passed, record 17 of 17, databases equal to R19's; own checks pass"
+R21,d4d8f4a,eco,0.167,,0.012,0,0,,"Same run: ECO stage 60 min, try m's rounds to the picosecond, final.odb equal to try m's"
+R21,d4d8f4a,sign-off,0.167,,0.012,,0,1469938,"Same run: release 1.2 (ECO) SIGNOFF PASS with --release, 32 passed, record 17 of 17; LEF and Liberty equal to the committed views; own checks pass (24 chains, longest 446)"

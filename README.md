@@ -2,45 +2,43 @@
 
 Whithorn-PKF is the Bragg peak finder of the detector module concentrator: a flat hard macro in IHP SG13G2 at 137.5 MHz that takes the pixel stream of one 256 x 256 readout chip, marks bright and strong pixels with two passes of 5 x 5 local statistics, labels 8-connected strong pixels in one pass, and sends each closed peak as a summed record. It holds about 63,000 logic cells (9,639 flops) and eight two-port SRAM macros.
 
-![layout](runs/layout.png)
+![layout](runs/layout_r20.png)
 
-The picture is the routed layout of run R15 (the base layers of release 1.1, RTL frozen at 98935c2): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band, the 70 spare clusters as red squares and the decap in green.
+The picture is the routed layout of release 1.2 (run R21, equal to R20's try m): row-store macros along the north and south edges, the record pair facing itself across a 240 um channel at the east end of the central band, the 70 spare clusters as red squares and the decap in green. `runs/layout.png` is release 1.1's (R15).
 
-**Status.** Releases 1.0 and 1.1 carry an erratum: a row in which runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records, while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). Release 1.2 corrects it by an ECO on release 1.1's routed database, with the same outline, pins and LEF. Its RTL patch (`eco/rtl.patch`), the failing tests, the proofs and the ECO stage (`make eco`) are in the repository. In run R20 (`runs/r20_eco_signoff.rst`) the ECO stage at 360aac6 (try m), run on the release 1.1 database of R19's clean build, gave **SIGNOFF PASS** for the ECO's configuration (`signoff/whithorn_pkf_eco.toml`) in both modes at every corner, 31 checks passed, with `--record`, which wrote the ECO's rows of `runs/signoff.csv`; the own checks pass on its netlists and database. Its `[frozen]` table and Liberty views (`views/eco/`) are committed from that run, and the LEF is release 1.1's, byte for byte. With the record committed, `signoff run --release` of the ECO's configuration on the same database gave SIGNOFF PASS, 32 checks passed, the record 17 of 17. Release 1.2 is not yet released: the uninterrupted clean `make signoff` of both releases at this commit, the release record and the tag are open (Closed and open). Figures of release 1.2 below come from runs at commits 37d49fd (R16), 7006a0d (R17), 01008c0 to 5de29f4 (R18), cdf4723 to 2e7abce (R19) and 4871ab1 to 360aac6 (R20).
+**Status.** Release 1.2 is released: the commit tagged `release-1.2` (`runs/release_1.2.rst`). It corrects the erratum of releases 1.0 and 1.1, in which a row where runs of one peak alternate with runs of other peaks on every second pixel overflows the record engine's flush queue, and peaks then leave with wrong sums or with stale records while no counter or status bit changes (interface description, Erratum of releases 1.0 and 1.1; run record R16). The correction is an ECO on release 1.1's routed database with the same outline, pins and LEF. Run R21, one uninterrupted `THREADS=12 make signoff SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release` from a clean checkout of d4d8f4a in 2 h 8 min, rebuilt release 1.1 and the ECO and gave **SIGNOFF PASS** for both with `--release`: release 1.1 with 31 checks passed and the record 17 of 17 (every figure R15's), release 1.2 with 32 checks passed and the record 17 of 17 (every figure R20's try m, whose database it rebuilt byte for byte). The own checks pass on both. Figures in this README come from R21 at d4d8f4a unless a row or paragraph names another run; the commits after d4d8f4a change no RTL, patch, constraint, flow script, view or sign-off configuration.
 
-Release 1.1 is signed off and recorded (`runs/release_1.1.rst`), and R19 rebuilt it in one uninterrupted `make signoff` from a clean checkout (cdf4723) with SIGNOFF PASS and every recorded figure equal to R15's. Its base layers carry 55,925 decap cells and 70 clusters of spare cells. R15, a clean build, gives SIGNOFF PASS in both modes at every corner in its whole sign-off run (30 checks passed, four not applicable, nothing pending, DRC over all 862 rules), which wrote `runs/signoff.csv`. `signoff run --release` on the same database then gave SIGNOFF PASS with 31 checks passed and the record 17 of 17, and the own checks pass on the same database.
-
-Release 1.0 is commit 0549e67 as built by run R12 (`runs/release_1.0.rst`): no decap and no spare cells, signed off with SIGNOFF PASS in both modes at every corner. Release 1.1 adds decap and 70 clusters of spare cells to the base layers and changes nothing else that reaches the layout: RTL, constraints, floorplan, die area and timing budgets are those of 1.0.
+Release 1.1 (tag `release-1.1`, `runs/release_1.1.rst`) adds decap and 70 clusters of spare cells to the base layers of release 1.0 and changes nothing else that reaches the layout. Release 1.0 is commit 0549e67 as built by run R12 (`runs/release_1.0.rst`). Both carry the erratum.
 
 ## Targets
 
-Figures come from run R15, the clean build of the 1.1 base layers whose whole sign-off run wrote `runs/signoff.csv`, read by `signoff run` with its own extraction at every corner (`runs/r15_decap_and_spares.rst`), unless the row names another run. The own checks (reset, scan, targets) ran on the same final database. CI (`.ci/run`) passed on a clean clone of 2f3adc7, which holds the ECO's record, `[frozen]` table and views, with an empty HOME in 14 minutes, beside a sign-off run (R20).
+Figures of release 1.2 from R21's sign-off run of the ECO's configuration (`signoff/whithorn_pkf_eco.toml`, `--release`), read with sign-off's own extraction at every corner, and from the own checks (reset, scan, targets) on the same netlists, database and extraction. Release 1.1's figure from the same run stands beside where it differs. CI (`.ci/run`) passed on a clean clone of 2f3adc7 with an empty HOME in 14 minutes; the CI runs of later commits are in the run records.
 
-| Target | Specified | Measured | Run |
+| Target | Specified | Release 1.2 (R21) | Release 1.1 (R21 = R15) |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 7.2727 ns, 220 ps uncertainty, 5% OCV | +0.160 ns worst slack in `func` | R15 |
-| Hold at every corner | 50 ps uncertainty, 350 ps between the clocks | +0.079 ns slow, +0.060 ns typical, +0.018 ns fast, both modes | R15 |
-| Slew, capacitance and fanout | Liberty limits, fanout 8 | met at every corner | R15 |
-| Clock insertion (slow) | `axil_clk` built to the `clk` insertion delay, macro clocks about 0.5 ns early | `clk` registers 2.397 to 3.105 ns, `axil_clk` registers 2.779 to 2.836 ns, macro pins 1.877 to 2.152 ns | R15 |
-| Port registers | within 500 ps of the mean arrival | met on every interface | R15 |
-| Clock slew at the typical corner | 150 ps | met on every clock pin | R15 |
-| Global route | no overflow | 0 overflow | R15 |
-| Router DRC and antennas | clean | 0 violations, 0 antenna nets, after the ECO stage | R15 |
-| KLayout DRC, LVS | clean | 0 violations over 862 KLayout rules, with the SRAM macros as black boxes and density not checked; LVS 11 of 11 with the decap and spare cells in the netlist | R15 |
-| Static IR drop | within 3% per rail, fed at the TopMetal1 pins under the chip's TopMetal2 | VDD 0.40% (4.77 mV), VSS 0.25% (2.98 mV) at 140.3 mW from the gate-level workload, typical corner (R11: 0.19% and 0.25%) | R15 |
-| Power | none specified | 140.3 mW at the typical corner (R11: 136.6 mW), of which decap leakage 0.04 mW and spare cells 0.84 mW | R15 |
-| Frame rate | at least 2,000 Hz | 2,098.1 Hz (bench `workload`, continuous TVALID) | R15 |
-| Latency | constant, at most 1,056 accepted pixels | 1,054, constant in every run, also with 1 to 64-cycle gaps | R15 |
-| Outline | about 1.4:1, long axis east-west | 2,030.40 x 1,459.08 um, 1.392:1, the frozen die-area goal | R15 |
-| Starting utilization | 53% | 53.00% (68.99% placed, with the trees, repair cells and spares; R11 67.99%) | R15 |
-| Scan | full scan, no chain over 600 flops | 24 chains, longest 423 with the spare flops, each shifted through on the final netlist | R15 |
-| Size | about 33,000 cells (limit plans 66,000) | 63,022 logic cells with 64 labels, and 1,400 spare cells | R15 |
-| Decap | sized from the clock edge's charge for 10% droop (specification) | 1.73 nF in 55,925 cells, 11.3 times the clock nets' 152.5 pF, 21.9% of the core; droop 8.1% by charge sharing (estimates) | R15 |
-| Spare cells | 1 to 2% of the logic cells, every area within reach | 70 clusters, 1,260 cells (2.0%), every row point within 250.2 um of a cluster | R15 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | R15 |
-| Coverage | 90% of lines and branches | 100% of lines (902), 99.7% of branches (310 of 311) | R15 |
-| `en` | plain single-cycle path, slack and loads at both corners | 7,481 flops (7,415 through 134 clock gates) and 12 macro enables through 69 buffers; setup +1.149 ns (slow), hold +0.305 ns (fast); no exception | R15 |
-| Merge broadcast | plain single-cycle path, slack and loads at both corners | 64 entries, 384 path ends; setup +0.745 ns (slow), hold +0.252 ns (fast); no exception | R15 |
+| Core clock, setup at the slow corner | 7.2727 ns, 220 ps uncertainty, 5% OCV | +0.167 ns worst slack in `func` | +0.160 ns |
+| Hold at every corner | 50 ps uncertainty, 350 ps between the clocks | +0.080 ns slow, +0.056 ns typical, +0.012 ns fast, both modes | +0.079, +0.060, +0.018 ns |
+| Slew, capacitance and fanout | Liberty limits, fanout 8 | met at every corner | met |
+| Clock insertion (slow) | `axil_clk` built to the `clk` insertion delay, macro clocks about 0.5 ns early | `clk` registers 2.164 to 3.095 ns, `axil_clk` registers 2.779 to 2.836 ns, macro pins 1.877 to 2.151 ns | `clk` registers 2.397 to 3.105 ns, the rest equal |
+| Port registers | within 500 ps of the mean arrival | 0.240 ns at most, every interface and corner | 0.233 ns |
+| Clock slew at the typical corner | 150 ps | 136.5 ps at most over 9,944 register clock pins | 142.2 ps |
+| Routing | no overflow, no open | 0 violations of the router, 0 opens, 0 shorts, antenna check passes | same |
+| KLayout DRC, LVS | clean | 0 violations over the release's 590 KLayout rules (R20's record run: 0 over all rules), with the SRAM macros as black boxes and density not checked; LVS 11 of 11 | same (R15: 0 over 862 rules) |
+| Static IR drop | within 3% per rail, fed at the TopMetal1 pins under the chip's TopMetal2 | `VDD` 0.40% (4.77 mV), `VSS` 0.25% (2.98 mV) at the gate-level workload's power, typical corner | same |
+| Power | none specified | 140.80 mW at the typical corner | 140.25 mW |
+| Frame rate | at least 2,000 Hz | 2,098.1 Hz (bench `workload`, continuous TVALID) | same |
+| Latency | constant, at most 1,056 accepted pixels | 1,054, constant in every run, also with 1 to 64-cycle gaps | same |
+| Outline | about 1.4:1, long axis east-west | 2,030.40 x 1,459.08 um, 1.392:1, release 1.1's LEF byte for byte | same |
+| Starting utilization | 53% | 53.00% (69.53% placed, with the trees, repair cells, spares and the ECO) | 68.99% placed |
+| Scan | full scan, no chain over 600 flops | 24 chains, longest 446, each shifted through on the final netlist | longest 423 |
+| Size | about 33,000 cells (limit plans 66,000) | 63,591 logic cells with 64 labels, and 1,400 spare cells | 63,020 |
+| Against release 1.1 | the ECO's own goals (`signoff/whithorn_pkf_eco.toml`) | 1,070 cells added (at most 1,270), 505 removed (600), 9 resized (20), 9 moved (20), 2,948 nets rerouted (4,000); ports, pins, pin order and outline unchanged | |
+| Decap | sized from the clock edge's charge for 10% droop (specification) | 54,600 cells, 615,670 um2, 21.3% of the core; about 1.68 nF, 10.7 times the clock nets' 156.9 pF (estimates, R15's 1.73 nF scaled by area) | 55,925 cells, 1.73 nF (estimate) |
+| Spare cells | 1 to 2% of the logic cells, every area within reach | 70 clusters, 1,260 cells, none used by the ECO; every row point within 250.2 um of a cluster | same |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20), drawn on the patched RTL | same |
+| Coverage | 90% of lines and branches | 100% of lines (927), 99.7% of branches (320 of 321) | 902 lines, 310 of 311 branches |
+| `en` | plain single-cycle path, slack and loads at both corners | 7,481 flops (7,415 through 134 clock gates) and 12 macro enables through 69 buffers; setup +1.154 ns (slow), hold +0.294 ns (fast); no exception | +1.149 ns, +0.305 ns |
+| Merge broadcast | plain single-cycle path, slack and loads at both corners | 64 entries, 384 path ends; setup +0.743 ns (slow), hold +0.252 ns (fast); no exception | +0.745 ns, +0.252 ns |
 
 ## Release 1.2
 
@@ -57,38 +55,32 @@ The patch adds a second pair of forwarding registers to the record engine, so th
 | Record order (each flush adds exactly what earlier flushes wrote) | proved (k = 5) | proved (k = 5) |
 | Arrival rule on the labeler (at most (*n* + 4)/2 flushes in *n* cycles) | bounded to 270 cycles, 16 labels | same labeler |
 
-R17's ECO: 83 changed register and clock-gate inputs, 132 new registers and 556 copied gates, 418 dead cells removed, no spare cells used (the 29 clusters within reach hold 58 flops against the 132 needed). Timing repair in the ECO's session ended at 0.000 ns of setup slack and +0.030 ns of hold slack on its own extraction and estimates, with 3.992 m of wire (4.3% more than release 1.1). The `[frozen]` table lists the 418 removed cells and 15 cells that repair sized up and the legaliser moved. Sign-off read 2.44 ns of setup miss on that database and 29 nets without complete wires, so release 1.2 is not signed off (Closed and open). `runs/layout_r17.png` is the ECO's layout.
+The ECO (`make eco`, scripts in `eco/`) synthesises the patched RTL, copies the fan-in cones of the 84 changed register and clock-gate inputs into release 1.1's final database, removes the gates that drove only the replaced logic, copies the adder's nine select registers 33 times by row band, places the new cells on free, fill and decap sites, hangs the new registers on new or nearby clock leaves and in the scan chains, and then routes, repairs and extracts in rounds until setup and hold are met, splitting the clock leaves whose pins read over 140 ps at the typical corner. No spare cells are used: the 29 clusters within reach of the record engine hold 58 flops against the 132 new ones, so no metal-only change was possible. What changed in the layout and in the views is in the integration notes (Release 1.2).
 
-R18's ECO (try e at commit c933b16, `runs/r18_eco_routing_and_repair.rst`): the same 84 changed inputs, 688 new cells (132 registers) and 420 removed cells; the global router, run on the whole design, routes the 1,429 changed nets, the detailed router ends every routing with 0 violations and the last antenna check finds none. Three repair rounds read -1.116, -1.141 and -0.829 ns of setup slack and +0.012 to +0.031 ns of hold on the session's own extraction, while each round's repair had ended near 0 ns on its estimates. The worst path runs from `u_record_engine.use_previous_first_reg` through 1.15 ns of the select's buffer tree (eight `sg13g2_buf_16`), 17 copied gates and six buffers from repair to `carry_low_sum[12]`. The wire ends at 3.969 m.
-
-R19's ECO (try i at commit 2e7abce, `runs/r19_clean_build_and_select_copies.rst`): the same cones; the nine select registers of the adder copied 33 times by row band, with six inverters for the loads that took a select inverted, 10 early leaves and 13 new leaves, 165 registers put into the scan chains. Five repair rounds read -0.424, -0.237, -0.113, -0.005 and -0.012 ns on the session's extraction, which missed the paths of the registers behind the session's own leaves; sign-off reads -0.227 ns. `runs/layout_r19.png` is that layout.
-
-R20's ECO (`runs/r20_eco_signoff.rst`): try j at 4871ab1 ran the two-session stage in 38 minutes; its rounds read -0.650, -0.076 and +0.069 ns on the stage's extraction; a new session on round 1's database read the same -0.650 ns, and sign-off the same +0.069 ns on the final one. Its sign-off passed 30 checks, with setup +0.069 ns and hold +0.030 ns at every corner in both modes, and failed clock slew (11 pins, up to 188 ps at the typical corner) and the record. Figures: 1,050 cells added, 505 removed, 9 resized, 9 moved, 2,915 nets rerouted, 3.975 m of wire, 140.81 mW. 
-
-Try m (360aac6) repeated try j to the picosecond up to round 3, then split five clock leaves with pins over 140 ps at the typical corner, repaired once more (+0.174 ns) and split one more leaf, and ended at +0.167 / +0.012 ns with no clock pin over 140 ps. Its sign-off with `--record`: SIGNOFF PASS, 31 checks passed; setup +0.167 ns, hold +0.080, +0.056 and +0.012 ns at the slow, typical and fast corners; clock slew at most 136.5 ps; 1,070 cells added, 505 removed, 9 resized, 9 moved, 2,948 nets rerouted, each within the ECO's goals; 3.976 m of wire; 140.80 mW; static drop 0.3975%; DRC 0; LVS, equivalence to the patched RTL and the gate-level bench pass; frame rate 2,098.1 Hz and latency 1,054 cycles. `runs/layout_r20.png` is try m's layout.
+The ECO took four runs to close: R17 (sign-off read 2.44 ns of setup miss and 29 nets without complete wires), R18 (routing clean; the extraction read -0.83 ns where repair had ended near 0 ns on its estimates), R19 (the selects copied by row band; the stage's extraction missed paths behind its own leaves; sign-off -0.227 ns) and R20 (try j met setup and hold but missed clock slew on leaves crossing `u_ram_hi`; try m split those leaves and passed). Their run records are `runs/r17_flush_queue_eco.rst` to `runs/r20_eco_signoff.rst`, and `runs/layout_r17.png` to `runs/layout_r20.png` their layouts.
 
 ## Closed and open
 
-Closed in R15, the clean build of the 1.1 base layers, with SIGNOFF PASS in its whole sign-off run (`--record`): setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew, capacitance and fanout, clock slew, equivalence, the RTL match, structure, crossings, the gate-level bench on both netlists, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the committed views against the rebuilt ones, and the goals (frame rate, latency, die area). Structure, equivalence and LVS accept the spare and decap cells with no new exception or waiver. The own checks passed on the same final netlist and routed database: the four-state reset simulation, the scan shift through all 24 chains (the spare flops included) and the targets report at both corners. `runs/signoff.csv` holds R15's figures.
+Closed in R21 (`runs/release_1.2.rst`), one uninterrupted clean `make signoff` at d4d8f4a with `--release` for both configurations:
 
-Closed for the ECO of release 1.2 in R20 (try m at 360aac6, `runs/r20_eco_signoff.rst`), with SIGNOFF PASS of `signoff/whithorn_pkf_eco.toml` in its whole run with `--record`: setup, hold, recovery and removal at every corner in both modes, port budgets, slew, capacitance, fanout and clock slew, equivalence to the patched RTL, the RTL match, structure, crossings, the gate-level bench on both netlists with the erratum's cases, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the `[frozen]` comparison with release 1.1's database (ports, pins, pin order, outline, placement and clock tree, with the listed exceptions), the views against the committed ones (the LEF release 1.1's), and the goals, the ECO's own included. The own checks passed on the ECO's netlists and database. `runs/signoff.csv` holds its figures as the `whithorn_pkf_eco` rows.
+- Release 1.1 (`signoff/whithorn_pkf.toml`): SIGNOFF PASS, 31 checks passed, frozen, levels and faults not applicable, the record 17 of 17 against R15's: setup, hold, recovery and removal at every corner in both modes, the port budgets and the skew of every port's registers, slew, capacitance and fanout, clock slew, equivalence, the RTL match, structure, crossings, the gate-level bench on both netlists, power, static IR drop, routing, antennas, the grid, the macros, KLayout DRC, LVS, the committed views against the rebuilt ones, and the goals. Its databases have the checksums of R19's clean build.
+- Release 1.2 (`signoff/whithorn_pkf_eco.toml`): SIGNOFF PASS, 32 checks passed, levels and faults not applicable, the record 17 of 17 against R20's try m: the same checks on the ECO's database, with equivalence to the patched RTL, the gate-level bench with the erratum's case, the `[frozen]` comparison with release 1.1's database (ports, pins, pin order, outline, placement and clock tree, with the listed exceptions), the LEF byte-identical to release 1.1's and the Liberty views to `views/eco/`, and the ECO's own goals. Its database has the checksum of try m's.
+- The own checks passed on each release's netlists, database and extraction: the four-state reset simulation on the RTL, the synthesised and the final netlist, the scan shift through all 24 chains (the spare flops included) and the targets report at both corners.
 
-Open:
+Open (none of them is a sign-off check; nothing is pending and there are no 'tool:' rows):
 
-- Release 1.2 is signed off as an ECO (R20's try m, SIGNOFF PASS with `--record`, then with `--release` against the committed record) but not released. Open: one uninterrupted `THREADS=12 make signoff ECO_SIGNOFF_ARGS=--release` from a clean checkout of this commit, which must rebuild release 1.1 and try m's ECO exactly and give SIGNOFF PASS for both, then the release record `runs/release_1.2.rst`, the tag `release-1.2`, and a targets table from the ECO's sign-off. Try m ran on the release 1.1 database of R19's clean build (whose sign-off figures equal R15's), with the ECO's synthesis and cones copied from that build's directory, which `make eco` writes again byte for byte.
-- In the ECO, the split that put `previous_second[34]`, `[35]` and `[37]` behind one buffer took pins on both sides of `u_ram_hi` (the legaliser placed the buffer 128.8 um from their centre); they met the aim at sign-off, but a split should group slow pins by side. Hold at the fast corner is +0.012 ns, below the +0.030 ns that repair aims at, since the last split came after the last repair. The first legalisation moves 308 of 727 new cells over 20 um (a select copy 283 um across `u_ram_lo`), because the rows of the record channel are full, and setup repair strings `rebuffer` chains on side paths (27 in series on try l); neither was changed. Tries k and l, which split leaves before every round or let the ECO's cells give way, did not converge (`runs/r20_eco_signoff.rst`).
-- On the machine of R19 the whole clean `make signoff` of both releases took 2 h 46 min: the base flow 47 minutes, its sign-off run 44 minutes, the ECO stage 60 minutes beside it and the ECO's sign-off run 41 minutes. In R20 a repair round of the ECO stage took 8 to 15 minutes (repair, legalisation, global and detailed routing of the changed nets, antenna repair, extraction), and 22 to 27 minutes where the antenna repair could not clear a scan-enable net in three tries. On this machine try m's stage took 62 minutes and its sign-off run 35 (DRC 32).
-- The ECO's own targets are set in `signoff/whithorn_pkf_eco.toml` with their reasons: at most 1,270 cells added (2% of release 1.1's logic cells), 600 removed, 20 resized, 20 moved and 4,000 nets rerouted. Try m's sign-off counted 1,070, 505, 9, 9 and 2,948.
+- In the ECO, the split that put `previous_second[34]`, `[35]` and `[37]` behind one buffer took pins on both sides of `u_ram_hi` (the legaliser placed the buffer 128.8 um from their centre); they meet the limit, but a split should group slow pins by side. Hold at the fast corner is +0.012 ns, below the +0.030 ns that repair aims at, since the last split came after the last repair. The first legalisation moves 308 of 727 new cells over 20 um (a select copy 283 um across `u_ram_lo`), because the rows of the record channel are full, and setup repair strings `rebuffer` chains on side paths (27 in series on R20's try l); neither was changed. An antenna violation on a scan-enable net resisted three repair rounds in R20's tries k and l, whose stages did not converge (`runs/r20_eco_signoff.rst`).
+- The `clk` registers arrive over 0.931 ns at the slow corner in release 1.2 (2.164 to 3.095 ns) and 0.708 ns in release 1.1 (2.397 to 3.105 ns), against the 0.3 ns aimed at with estimated wires (R11: 0.636 ns). The ECO's early leaves clock the select registers and their copies earlier by design, and its split leaves put 25 registers about one buffer later; in release 1.1 the latest registers sit behind split-leaf buffers of the base's ECO stage, and the rest of the spread lies between leaves of the ungated tree at the east end, as analysed for release 1.0 (`runs/release_1.0.rst`). Run R13 balanced the leaves of R12 again, but its commits are not in this repository, so R13 cannot be rebuilt from it, and the change is not part of any release (`runs/r13_clock_balance.rst`).
 - The arrival rule that the queue bound rests on is bounded-checked on the labeler to 270 cycles with 16 labels, not proved. The proofs do not cover the sums formed from the operands, emission reads against flush writes, a reset in mid-traffic or scan (specification, Verification).
-
-- The `clk` registers arrive over 0.708 ns at the slow corner with sign-off's extraction (2.397 to 3.105 ns, the enable register 0.2 ns early by design), against the 0.3 ns aimed at with estimated wires (R11: 0.636 ns). The latest registers sit behind the ECO stage's split-leaf buffers, and the rest of the spread lies between leaves of the ungated tree at the east end, as analysed for release 1.0 (`runs/release_1.0.rst`). Run R13 balanced the leaves of R12 again in the ECO stage, but its commits are not in this repository, so R13 cannot be rebuilt from it, and the change is not part of any release (`runs/r13_clock_balance.rst`).
 - The decap's capacitance, its leakage and the droop figure are estimates from the kit's typical transistor model and a charge-sharing estimate. No dynamic drop was analysed, because no tool here computes it.
-- R15's `VDD` drop of 0.40% is twice R12's 0.19% on the same grid, with the same feed points and nearly the same power in the region of its worst point. The solver shows steps of up to 3 mV between nodes a few micrometres apart on single Metal1 rails, 69 of them against 9 in R12, next to decap cells. The cause was not resolved, and the figure stands as sign-off's (`runs/r15_decap_and_spares.rst`).
-- The ECO session reads the write-data paths of `u_record_engine.u_ram_hi` about 0.4 ns worse than a session with the slow corner alone, in R12 as in R15, and repairs them by resizing. The cause of that difference was not traced (`runs/r15_decap_and_spares.rst`).
-- Release 1.1's tagged commit has not been built again by itself: R19's uninterrupted clean build ran at cdf4723, whose base flow files are release 1.1's, and gave release 1.1's committed views (the `rebuilt` check) and R15's recorded figures.
-- The worst hold at the fast corner, +0.018 ns on a `clk` to `axil_clk` crossing, is 4 ps below R11's. No spare or decap cell is on the path, and the difference was not traced further.
-- Mutant 30 (bit 27 of `PEAK_COUNT`) survives sign-off's draw, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter. The directed test `make carry-test` presets the counter from the testbench and checks the carry, and it fails on a copy of the RTL with that mutant. Sign-off's mutant check simulates a flattened copy of the design, where the preset cannot build, so the test stands beside the check and not in it (specification, Verification).
-- Mutants 0 (bit 4 of the first root in the comparison of two merging roots) and 22 (no reset on the first pass's `centre_words`) survive sign-off's draw, and neither has shown a difference at the ports. The directed unit tests `make root-merge-test` and `make centre-reset-test` check the surviving root of a merge and the first pass's cleared output after a core reset, on the RTL with Icarus. Each fails on a copy of the RTL with its mutant (`make root-merge-test-fault`, `make centre-reset-test-fault`). Neither mutant is proven equivalent at the block's ports (specification, Verification).
+- The `VDD` drop of 0.40% (R15, R21) is twice R12's 0.19% on the same grid, with the same feed points and nearly the same power in the region of its worst point. The solver shows steps of up to 3 mV between nodes a few micrometres apart on single Metal1 rails, 69 of them against 9 in R12, next to decap cells. The cause was not resolved, and the figure stands as sign-off's (`runs/r15_decap_and_spares.rst`).
+- The base flow's ECO session reads the write-data paths of `u_record_engine.u_ram_hi` about 0.4 ns worse than a session with the slow corner alone, in R12 as in R15, and repairs them by resizing. The cause of that difference was not traced (`runs/r15_decap_and_spares.rst`).
+- Release 1.1's tagged commit has not been built again by itself: R19 and R21 built its layout at cdf4723 and d4d8f4a, whose base flow files are release 1.1's, with release 1.1's views and R15's figures.
+- The worst hold of release 1.1 at the fast corner, +0.018 ns on a `clk` to `axil_clk` crossing, is 4 ps below R11's. No spare or decap cell is on the path, and the difference was not traced further.
+- Mutant 30 of release 1.1's draw, 29 of the ECO's (bit 27 of `PEAK_COUNT`), survives, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter. The directed test `make carry-test` presets the counter from the testbench and checks the carry, and it fails on a copy of the RTL with that mutant. Sign-off's mutant check simulates a flattened copy of the design, where the preset cannot build, so the test stands beside the check and not in it (specification, Verification).
+- Mutants 0 (bit 4 of the first root in the comparison of two merging roots) and 22 (no reset on the first pass's `centre_words`) survive both draws, and neither has shown a difference at the ports. The directed unit tests `make root-merge-test` and `make centre-reset-test` check the surviving root of a merge and the first pass's cleared output after a core reset, on the RTL with Icarus. Each fails on a copy of the RTL with its mutant (`make root-merge-test-fault`, `make centre-reset-test-fault`). Neither mutant is proven equivalent at the block's ports (specification, Verification).
+
+Machine time: R21 took 2 h 8 min on this machine with `THREADS=12`: release 1.1's flow 48 minutes, its sign-off run 18, the ECO stage 60 beside it, the ECO's sign-off run 13. The ECO stage repeats exactly only at `THREADS=12`.
 
 ## Building each release
 
@@ -96,7 +88,7 @@ Open:
 |---|---|---|---|
 | 1.0 | 0549e67 | `git checkout 0549e67`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/`. R12 built it so in 2 h 54 min. | carries it |
 | 1.1 | tag `release-1.1` | `git checkout release-1.1`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/` (see `runs/release_1.1.rst`) | carries it |
-| 1.2 | not yet tagged | `THREADS=12 make signoff ECO_SIGNOFF_ARGS=--release` from an empty `build/` builds release 1.1 from `rtl/`, then the ECO (`make eco`) on its final database, and runs both sign-off configurations and the own checks on both. R19 ran `make signoff` at cdf4723 in 2 h 46 min (release 1.1 passed); R20's try m gave SIGNOFF PASS for the ECO on R19's release 1.1 database; the uninterrupted run at this commit has not run | corrected |
+| 1.2 | tag `release-1.2` | `git checkout release-1.2`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release` from an empty `build/`: release 1.1 from `rtl/`, then the ECO (`make eco`) on its final database, both sign-off configurations and the own checks on both. Release 1.2's views are in `build/whithorn_pkf_eco/views/`. R21 built it so in 2 h 8 min (`runs/release_1.2.rst`) | corrected |
 
 ## Building, checking and taking the views
 
@@ -105,7 +97,7 @@ Open:
 | `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff run --only`, the carry, root-merge and centre-reset tests with their faults, the erratum's tests on release 1.1's RTL and on the patched RTL, the proofs, the ECO configuration's bench, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | The testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make detail_place` | The flow through detailed placement, with timing at both corners |
-| `make signoff` | The whole flow to GDS from a clean checkout, the ECO stage included, sign-off's extraction, the views, `signoff run`, then the own checks on the final netlist and routed database. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` makes the whole run a release run, which compares its figures with that record. `THREADS=12` repeats R11 and R12 exactly |
+| `make signoff` | Release 1.1's whole flow to GDS from a clean checkout (its own ECO stage included), sign-off's extraction, the views, `signoff run`, the own checks on the final netlist and routed database; beside it the ECO of release 1.2 (`make eco`), then `make eco-signoff`. `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass `--record` (renews the configuration's rows of `runs/signoff.csv`) or `--release` (a release run, which compares its figures with that record) to each configuration's run. `THREADS=12` repeats R11, R12, R15, R19 and R21 exactly |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and boundary SDC in `build/whithorn_pkf/views/`, from the final database and sign-off's extraction |
 | `make views-update` | Copies the rebuilt LEF and Liberty files over the committed ones in `views/` |
 | `make views-readback` | Reads the LEF and both Liberty files back and compares arcs of every interface with the block's own timing |
@@ -117,6 +109,7 @@ Open:
 | `make eco-rtl` | Applies `eco/rtl.patch` to a copy of `rtl/` in `build/eco/rtl/`, the RTL of release 1.2 |
 | `make eco` | The ECO of release 1.2 on release 1.1's final database: synthesis of the patched RTL, the changed cones copied in (`eco/cones.py`), dead gates removed and new cells placed in one session (`eco/functional.tcl`), then routed, repaired and filled in another (`eco/route.tcl`, `eco/repair.tcl`), GDS and picture, in `build/whithorn_pkf_eco/` |
 | `make eco-signoff` | Sign-off's extraction, the views and `signoff run` of the ECO's configuration (`signoff/whithorn_pkf_eco.toml`, `ECO_SIGNOFF_ARGS` as `SIGNOFF_ARGS`), then the own checks on the ECO's RTL, netlists and database |
+| `make eco-views-compare` | Compares the committed Liberty views of release 1.1 (`views/`) and release 1.2 (`views/eco/`) table by table, the largest differences first (`scripts/liberty_compare.py`) |
 | `make eco-views-update`, `make eco-frozen` | Renew the committed Liberty of release 1.2 in `views/eco/`, and the ECO's `[frozen]` table from both layouts' DEF files |
 | `make eco-function` | Lock, design and the testbench on the patched RTL, through the ECO's configuration |
 | `make flush-case-1.1`, `make record-engine-test-1.1`, `make record-engine-proof-1.1` | The erratum on release 1.1's RTL: the whole-block case `flush_pairs`, the record engine's unit bench and its proof must fail there |
@@ -138,5 +131,5 @@ The project needs the machine's `signoff` command, which is the sign-off: only i
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the view scripts |
 | `scripts/` | Own checks that the sign-off command does not make |
 | `signoff/` | Sign-off configuration, locked limits, open items |
-| `views/` | LEF and Liberty views, generated by `make views`, and `views/eco/` for release 1.2's Liberty, not yet written |
+| `views/` | LEF and Liberty views, generated by `make views`, and `views/eco/` for release 1.2's Liberty (its LEF is release 1.1's) |
 | `runs/` | Runs table (`runs.csv`), sign-off record (`signoff.csv`) and run records |
