@@ -3,7 +3,7 @@ Release 1.2
 
 Release 1.2 corrects the erratum of releases 1.0 and 1.1 in the record engine (interface description, Erratum of releases 1.0 and 1.1) by a functional ECO on release 1.1's routed database. Outline, pins, pin order, supply pins and the LEF are those of release 1.1. Its RTL is release 1.1's with ``eco/rtl.patch`` applied, which adds a second pair of forwarding registers so that a flush four cycles behind a write-back of its record forwards instead of waiting (specification, Record engine).
 
-Release 1.2 is the commit tagged ``release-1.2``, which adds this record. Its databases are those of run R21, one uninterrupted ``make signoff`` from a clean checkout of d4d8f4a, which rebuilt release 1.1, ran the ECO stage on its final database and judged both with ``--release``. No later commit changes an RTL file, the patch, a constraint, a flow or ECO stage script, a view or a sign-off configuration: caafe54 adds the report target ``make eco-views-compare`` (``scripts/liberty_compare.py``) and documents, and the release commit adds documents.
+Release 1.2 is the commit tagged ``release-1.2``, which adds this record and the results below to 0bcfd87. Its databases are those of run R21, one uninterrupted ``make signoff`` from a clean checkout of d4d8f4a, which rebuilt release 1.1, ran the ECO stage on its final database and judged both with ``--release``. No later commit changes an RTL file, the patch, a constraint, a flow or ECO stage script, a view or a sign-off configuration: caafe54 adds the report target ``make eco-views-compare`` (``scripts/liberty_compare.py``) and documents, and 0bcfd87 and the release commit add documents. CI (``.ci/run``) passed on a clean clone of 0bcfd87 with an empty HOME in 15 minutes (887 s).
 
 R21
 ---
@@ -111,6 +111,11 @@ The ECO stage repeated R20's try m (360aac6), from which the ECO's record, ``[fr
 
 The ``frozen`` check compared release 1.2's database with release 1.1's: ports, pins, pin order and outline equal, and placement and clock tree equal but for the listed exceptions (505 removed and 9 moved cells, 25 registers of release 1.1 on new clock nets), with the ECO's own goals met (at most 1,270 cells added, 600 removed, 20 resized, 20 moved, 4,000 nets rerouted; ``signoff/whithorn_pkf_eco.toml`` gives the reasons). Equivalence is to the patched RTL, and the gate-level bench ran with the erratum's case ``merges_flush`` in the cases.
 
+The tagged release 1.1 built by itself
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After R21, ``git checkout release-1.1`` (227488d) and ``THREADS=12 make signoff SIGNOFF_ARGS=--release`` ran in a clean clone with an empty build folder, in 70 minutes. ``synth.v``, ``final.odb`` and ``final.def`` have the checksums of R21's release 1.1, and the own checks pass. ``signoff run --release`` gave 30 checks passed, the record 17 of 17 and ``rebuilt`` 3 of 3, and **SIGNOFF FAIL** on ``lock`` alone: "1 of 2 locked files are missing or changed: signoff/whithorn_pkf_eco.limits.toml". The ECO's locked limits were brought into ``signoff/`` after release 1.1 was tagged, so the tagged commit lacks a file that the lock holds today. Release 1.1's own limits file passed the lock, and its layout is the one that R21 signed off with SIGNOFF PASS at d4d8f4a.
+
 Scope
 -----
 
@@ -161,7 +166,7 @@ Building each release
      - ``git checkout 0549e67``; ``THREADS=12 make signoff SIGNOFF_ARGS=--release`` from an empty ``build/`` (R12, 2 h 54 min)
    * - 1.1
      - tag ``release-1.1``
-     - ``git checkout release-1.1``; ``THREADS=12 make signoff SIGNOFF_ARGS=--release`` from an empty ``build/``. The tagged commit was not built again by itself; R21 built release 1.1's layout from d4d8f4a, whose base flow files are release 1.1's
+     - ``git checkout release-1.1``; ``THREADS=12 make signoff SIGNOFF_ARGS=--release`` from an empty ``build/`` (70 minutes) rebuilds R21's release 1.1 layout byte for byte; its sign-off fails only ``lock``, since the tag lacks the ECO's locked limits (above). R21's build at d4d8f4a gives SIGNOFF PASS for the same layout
    * - 1.2
      - tag ``release-1.2``
      - ``git checkout release-1.2``; ``THREADS=12 make signoff SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release`` from an empty ``build/``, which builds release 1.1 first and then the ECO on its final database (R21, 2 h 8 min). Release 1.2's views are in ``build/whithorn_pkf_eco/views/``; its Liberty files equal ``views/eco/``, and its LEF equals ``views/whithorn_pkf.lef``

@@ -65,3 +65,4 @@ R20,2f3adc7,sign-off,0.167,,0.012,,0,1469938,"ECO try m, --release run on the sa
 R21,d4d8f4a,sign-off,0.160,,0.018,,0,1454309,"Uninterrupted clean THREADS=12 make signoff with --release for both releases, 2 h 8 min: release 1.1 SIGNOFF PASS, 31 passed, record 17 of 17, databases equal to R19's; own checks pass"
 R21,d4d8f4a,eco,0.167,,0.012,0,0,,"Same run: ECO stage 60 min, try m's rounds to the picosecond, final.odb equal to try m's"
 R21,d4d8f4a,sign-off,0.167,,0.012,,0,1469938,"Same run: release 1.2 (ECO) SIGNOFF PASS with --release, 32 passed, record 17 of 17; LEF and Liberty equal to the committed views; own checks pass (24 chains, longest 446)"
+R21,227488d,sign-off,0.160,,0.018,,0,1454309,"Tag release-1.1 built by itself after R21 (70 min): layout byte-equal to R21's release 1.1, 30 passed, record 17 of 17, own checks pass; SIGNOFF FAIL on lock only (the tag lacks signoff/whithorn_pkf_eco.limits.toml)"

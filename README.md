@@ -12,7 +12,7 @@ Release 1.1 (tag `release-1.1`, `runs/release_1.1.rst`) adds decap and 70 cluste
 
 ## Targets
 
-Figures of release 1.2 from R21's sign-off run of the ECO's configuration (`signoff/whithorn_pkf_eco.toml`, `--release`), read with sign-off's own extraction at every corner, and from the own checks (reset, scan, targets) on the same netlists, database and extraction. Release 1.1's figure from the same run stands beside where it differs. CI (`.ci/run`) passed on a clean clone of 2f3adc7 with an empty HOME in 14 minutes; the CI runs of later commits are in the run records.
+Figures of release 1.2 from R21's sign-off run of the ECO's configuration (`signoff/whithorn_pkf_eco.toml`, `--release`), read with sign-off's own extraction at every corner, and from the own checks (reset, scan, targets) on the same netlists, database and extraction. Release 1.1's figure from the same run stands beside where it differs. CI (`.ci/run`) passed on a clean clone of 0bcfd87 with an empty HOME in 15 minutes.
 
 | Target | Specified | Release 1.2 (R21) | Release 1.1 (R21 = R15) |
 |---|---|---|---|
@@ -75,7 +75,7 @@ Open (none of them is a sign-off check; nothing is pending and there are no 'too
 - The decap's capacitance, its leakage and the droop figure are estimates from the kit's typical transistor model and a charge-sharing estimate. No dynamic drop was analysed, because no tool here computes it.
 - The `VDD` drop of 0.40% (R15, R21) is twice R12's 0.19% on the same grid, with the same feed points and nearly the same power in the region of its worst point. The solver shows steps of up to 3 mV between nodes a few micrometres apart on single Metal1 rails, 69 of them against 9 in R12, next to decap cells. The cause was not resolved, and the figure stands as sign-off's (`runs/r15_decap_and_spares.rst`).
 - The base flow's ECO session reads the write-data paths of `u_record_engine.u_ram_hi` about 0.4 ns worse than a session with the slow corner alone, in R12 as in R15, and repairs them by resizing. The cause of that difference was not traced (`runs/r15_decap_and_spares.rst`).
-- Release 1.1's tagged commit has not been built again by itself: R19 and R21 built its layout at cdf4723 and d4d8f4a, whose base flow files are release 1.1's, with release 1.1's views and R15's figures.
+- Release 1.1's tagged commit (227488d), built by itself after R21, rebuilt R21's release 1.1 layout byte for byte and passed 30 checks, the record 17 of 17 and the own checks, but sign-off failed `lock`: the tag lacks `signoff/whithorn_pkf_eco.limits.toml`, which the lock holds since the ECO began. Release 1.1's SIGNOFF PASS stands on R21's build of the same layout at d4d8f4a (`runs/release_1.2.rst`).
 - The worst hold of release 1.1 at the fast corner, +0.018 ns on a `clk` to `axil_clk` crossing, is 4 ps below R11's. No spare or decap cell is on the path, and the difference was not traced further.
 - Mutant 30 of release 1.1's draw, 29 of the ECO's (bit 27 of `PEAK_COUNT`), survives, because the ports cannot reach 2<sup>27</sup> peaks and a bench run may not preset the counter. The directed test `make carry-test` presets the counter from the testbench and checks the carry, and it fails on a copy of the RTL with that mutant. Sign-off's mutant check simulates a flattened copy of the design, where the preset cannot build, so the test stands beside the check and not in it (specification, Verification).
 - Mutants 0 (bit 4 of the first root in the comparison of two merging roots) and 22 (no reset on the first pass's `centre_words`) survive both draws, and neither has shown a difference at the ports. The directed unit tests `make root-merge-test` and `make centre-reset-test` check the surviving root of a merge and the first pass's cleared output after a core reset, on the RTL with Icarus. Each fails on a copy of the RTL with its mutant (`make root-merge-test-fault`, `make centre-reset-test-fault`). Neither mutant is proven equivalent at the block's ports (specification, Verification).
@@ -87,7 +87,7 @@ Machine time: R21 took 2 h 8 min on this machine with `THREADS=12`: release 1.1'
 | Release | Commit | How | Erratum |
 |---|---|---|---|
 | 1.0 | 0549e67 | `git checkout 0549e67`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/`. R12 built it so in 2 h 54 min. | carries it |
-| 1.1 | tag `release-1.1` | `git checkout release-1.1`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/` (see `runs/release_1.1.rst`) | carries it |
+| 1.1 | tag `release-1.1` | `git checkout release-1.1`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release` from an empty `build/` (see `runs/release_1.1.rst`); it rebuilds the layout byte for byte, and its sign-off fails only `lock`, because the tag lacks the ECO's locked limits. The release 1.2 build above signs the same layout off | carries it |
 | 1.2 | tag `release-1.2` | `git checkout release-1.2`, then `THREADS=12 make signoff SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release` from an empty `build/`: release 1.1 from `rtl/`, then the ECO (`make eco`) on its final database, both sign-off configurations and the own checks on both. Release 1.2's views are in `build/whithorn_pkf_eco/views/`. R21 built it so in 2 h 8 min (`runs/release_1.2.rst`) | corrected |
 
 ## Building, checking and taking the views
