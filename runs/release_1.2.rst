@@ -8,7 +8,7 @@ Release 1.2 is the commit tagged ``release-1.2``, which adds this record and the
 R21
 ---
 
-The repository at d4d8f4a was cloned into an empty folder with an empty build folder and ``../shared`` beside it, and built with ``THREADS=12 make signoff SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release``. No commit entered the clone and nothing was started by hand. The run took 2 h 8 min (09:48 to 11:56 UTC) and ended with exit status 0:
+The repository at d4d8f4a was cloned into an empty folder with an empty build folder and built with ``THREADS=12 make signoff SIGNOFF_ARGS=--release ECO_SIGNOFF_ARGS=--release``. No commit entered the clone and nothing was started by hand. The run took 2 h 8 min (09:48 to 11:56 UTC) and ended with exit status 0:
 
 - release 1.1's flow to ``final.odb``, 48 minutes;
 - sign-off's extraction and the views of release 1.1, 3 minutes; its ``--release`` sign-off run, 18 minutes (DRC done at 16 minutes); its own checks, 3 minutes;
