@@ -12,7 +12,6 @@ all: detail_place
 -include flow/flow.mk
 -include flow/views.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 # testbench, mutants and coverage on the RTL, with the lock and design checks
 function:
@@ -46,7 +45,7 @@ floorplan-check-fault: place
 
 # what CI runs on every landing
 test: function carry-test carry-test-fault root-merge-test root-merge-test-fault centre-reset-test centre-reset-test-fault \
-    flush-case-1.1 record-engine-test-1.1 record-engine-test record-engine-proof-1.1 record-engine-proof eco-function \
+    flush-case-1.1 record-engine-test-1.1 record-engine-test record-engine-proof-1.1 record-engine-proof \
     place early floorplan-check floorplan-check-fault
 
 ci: test
@@ -57,11 +56,9 @@ cases:
 
 # whole sign-off from a clean checkout: the command, then the project's own
 # checks on the final netlist and the routed database with the command's
-# extracted parasitics, all of them run whatever the verdict, first for
-# release 1.1 and then for the ECO of release 1.2 on its database, whose
-# layout is built beside the first sign-off run
+# extracted parasitics, all of them run whatever the verdict
 SIGNOFF_OUT := build/signoff/$(TOP)
-# --record to renew runs/signoff.csv from this run
+# --record to renew runs/signoff.csv from this run, --release for a release
 SIGNOFF_ARGS ?=
 
 signoff/$(TOP).power.toml: $(BUILD)/pdn.odb scripts/power_sources.tcl
@@ -71,8 +68,6 @@ signoff/$(TOP).power.toml: $(BUILD)/pdn.odb scripts/power_sources.tcl
 # committed ones, so the extraction runs first on its own.
 signoff: final signoff/$(TOP).power.toml
 	@status=0; \
-	mkdir -p $(ECO_OUT); \
-	$(MAKE) --no-print-directory eco > $(ECO_OUT)/make.log 2>&1 & eco_job=$$!; \
 	signoff run $(CONFIG) --only parasitics --out $(SIGNOFF_OUT)_parasitics || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_SIGNOFF=$(SIGNOFF_OUT)_parasitics || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -82,10 +77,7 @@ signoff: final signoff/$(TOP).power.toml
 	    TARGETS_ODB=$(BUILD)/final.odb \
 	    TARGETS_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    TARGETS_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
-	wait $$eco_job || { tail -n 40 $(ECO_OUT)/make.log; status=1; }; \
-	cat $(ECO_OUT)/make.log; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) build/signoff $(ECO_OUT) build/eco build/checks_eco
+	rm -rf $(BUILD) build/signoff build/rel11 build/checks build/formal

@@ -38,7 +38,7 @@
       "+test=backpressure",
       "+test=overflow",
       "+test=framing",
-      "+test=merges",
+      "+test=merges_flush",
       "+test=pixels",
       "+test=thresholds",
       "+test=status"

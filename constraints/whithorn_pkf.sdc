@@ -1,6 +1,5 @@
-# Sign-off names the mode. The flow names none and leaves scan_en and
-# test_mode free, so that shift paths get repaired along with the functional
-# ones.
+# Sign-off names the mode. The flow names none and leaves scan_en free, so
+# that shift paths get repaired along with the functional ones.
 set mode [expr {[info exists ::SIGNOFF_MODE] ? $::SIGNOFF_MODE : "flow"}]
 if {$mode ni {flow func scan_shift}} {
     error "unknown mode $mode"
@@ -49,6 +48,11 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # In shift mode the tester drives the resets through the synchronizer bypass.
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # The flow holds test_mode as functional mode does. It selects only the
+    # reset bypass, whose paths need the shift period and the tester's reset
+    # window, so sign-off's scan_shift mode times them.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # drivers and loads
@@ -109,27 +113,39 @@ set_output_delay {*}$register_outside -min 0.0 $register_scan_out
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 if {$mode eq "flow"} {
-    # scan_en and test_mode change only at the tester's shift rate, so in the
-    # flow, where both are free, their paths get one shift period
-    set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+    # scan_en changes only at the tester's shift rate, so in the flow, where
+    # it is free, its paths get one shift period
+    set_max_delay 40.0 -from [get_ports scan_en]
 }
 
 # resets
-# The reset ports count from the clock edge at the pin, not from the tree's
-# mean arrival, because their bound below ignores clock latency at the far end.
-set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_input_delay -clock axil_clk 0.0 [get_ports axil_rst_n]
+if {$mode eq "scan_shift"} {
+    # The tester drives both resets straight to the clear pins and changes
+    # them only in the middle half of the shift period, from a quarter to
+    # three quarters of it after a rising edge at the clock pin, so recovery
+    # and removal are checked at every clear pin against that window.
+    set reset_earliest [expr {0.25 * $core_period}]
+    set reset_latest [expr {0.75 * $core_period}]
+    set_input_delay -clock clk -min $reset_earliest [get_ports rst_n]
+    set_input_delay -clock clk -max $reset_latest [get_ports rst_n]
+    set_input_delay -clock axil_clk -min $reset_earliest [get_ports axil_rst_n]
+    set_input_delay -clock axil_clk -max $reset_latest [get_ports axil_rst_n]
+} else {
+    # Otherwise each reset port reaches only the first stage of its
+    # domain's two-flop synchronizer. The delays count from the clock edge
+    # at the pin, because the bounds below ignore clock latency.
+    set_input_delay -clock clk 0.0 [get_ports rst_n]
+    set_input_delay -clock axil_clk 0.0 [get_ports axil_rst_n]
 
-# rst_n is asynchronous to clk and enters the core's two-flop synchronizer
-# (and, in test mode, every reset pin of the core). Its wire delay stays
-# bounded by one core period instead of being cut.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer resolves any arrival of rst_n, so it has no hold check.
-set_false_path -hold -from [get_ports rst_n]
+    # rst_n is asynchronous to clk. Its wire to the core synchronizer's
+    # first stage stays bounded by one core period instead of being cut.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_reset_core.stage1_reg/D]
+    # The synchronizer resolves any arrival of rst_n, so that path has no hold check.
+    set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_core.stage1_reg/D]
 
-# axil_rst_n is asynchronous to axil_clk and enters the register file's
-# two-flop synchronizer (and, in test mode, every reset pin of the register
-# file). Its wire delay stays bounded by one core period instead of being cut.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports axil_rst_n]
-# The synchronizer resolves any arrival of axil_rst_n, so it has no hold check.
-set_false_path -hold -from [get_ports axil_rst_n]
+    # axil_rst_n is asynchronous to axil_clk, and its wire to the register
+    # file synchronizer's first stage is bounded the same way.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports axil_rst_n] -to [get_pins u_reset_axil.stage1_reg/D]
+    # The synchronizer resolves any arrival of axil_rst_n, so that path has no hold check.
+    set_false_path -hold -from [get_ports axil_rst_n] -to [get_pins u_reset_axil.stage1_reg/D]
+}

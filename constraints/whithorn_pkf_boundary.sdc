@@ -88,13 +88,20 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
 
 # resets
-# The reset ports count from the clock edge at the pin, not from the tree's
-# mean arrival, because their bound below ignores clock latency at the far end.
+# The delays count from the clock edge at the pin, because the bounds below
+# ignore clock latency.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock axil_clk 0.0 [get_ports axil_rst_n]
 
-# Each reset enters its domain's two-flop synchronizer (and, in test mode,
-# every reset pin of that domain). Its wire delay stays bounded by one core
-# period, and the synchronizer resolves any arrival, so there is no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
-set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
+# Each reset port is asynchronous to its clock on the way to the first stage
+# of its domain's two-flop synchronizer, so that wire stays bounded by one
+# core period instead of being cut.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_reset_core.stage1_reg/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports axil_rst_n] -to [get_pins u_reset_axil.stage1_reg/D]
+# The synchronizers resolve any arrival, so those two paths have no hold
+# check. In test mode each port also reaches every clear pin of its domain
+# through the synchronizer's bypass, and those paths stay timed, which gives
+# the views their recovery and removal arcs.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_core.stage1_reg/D]
+set_false_path -hold -from [get_ports axil_rst_n] -to [get_pins u_reset_axil.stage1_reg/D]
+

@@ -20,18 +20,9 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
 }
 
 # One extraction, scaled as sign-off scales it for each corner in turn.
-# adjust_rc multiplies what the last call left.
 proc extract_corners {} {
-    global out rc_scale extraction_rules
-    extract_parasitics -ext_model_file $extraction_rules
-    set applied {1.0 1.0}
-    foreach at $::env(CORNERS) {
-        lassign [dict get $rc_scale $at] resistance capacitance
-        adjust_rc -res_factor [expr {$resistance / [lindex $applied 0]}] \
-            -cc_factor [expr {$capacitance / [lindex $applied 1]}] -gndc_factor [expr {$capacitance / [lindex $applied 1]}]
-        set applied [list $resistance $capacitance]
-        write_spef $out/eco_$at.spef
-    }
+    global out
+    write_corner_extractions $::env(CORNERS) $out/eco
     foreach at $::env(CORNERS) {
         read_spef -corner $at $out/eco_$at.spef
     }

@@ -83,10 +83,20 @@ proc read_wire_models {} {
     }
 }
 
-# the extracted parasitics of this session, scaled to a corner
+# The extracted parasitics of this session, scaled to a corner. adjust_rc
+# scales the values as extracted, whatever factor an earlier call applied.
 proc scale_extraction {at} {
     lassign [dict get $::rc_scale $at] resistance_scale capacitance_scale
     adjust_rc -res_factor $resistance_scale -cc_factor $capacitance_scale -gndc_factor $capacitance_scale
+}
+
+# one extraction, written as PREFIX_CORNER.spef for each corner
+proc write_corner_extractions {corners prefix} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    foreach at $corners {
+        scale_extraction $at
+        write_spef ${prefix}_$at.spef
+    }
 }
 
 # Sinks are split into groups by halving the longer side of their spread,

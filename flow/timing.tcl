@@ -27,10 +27,8 @@ switch $stage {
         set ::clock_tree_built 1
         read_constraints
         define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $extraction_rules
-        scale_extraction $corner
         # the timer takes the extraction only through a SPEF
-        write_spef $out/${stage}_$corner.spef
+        write_corner_extractions [list $corner] $out/$stage
         read_spef $out/${stage}_$corner.spef
     }
 }

@@ -19,7 +19,7 @@ OPENROAD_LOG_FILTER := awk '/^Targets at/ { shown = 1 } shown || /^TARGETS FAIL|
 
 .PHONY: checks checks-fault reset-check reset-check-fault scan-check scan-check-fault targets-report targets-report-fault \
     carry-test carry-test-fault root-merge-test root-merge-test-fault centre-reset-test centre-reset-test-fault \
-    base-report flush-case-1.1 flush-case-1.1-long flush-case record-engine-test-1.1 record-engine-test record-engine-proof-1.1 record-engine-proof
+    base-report rel11-rtl flush-case-1.1 flush-case-1.1-long flush-case record-engine-test-1.1 record-engine-test record-engine-proof-1.1 record-engine-proof
 
 # cell counts by kind and the spare clusters' reach, for the run records
 BASE_ODB ?= $(CHECKS_DESIGN)/final.odb
@@ -147,31 +147,41 @@ targets-report-fault:
 	    && grep -q '^en setup .*no \(constrained \)\?path end.*FAIL$$' $(CHECKS_OUT)/targets/fault_enable.log \
 	    && echo "the targets report finds the enable register cut from its net"
 
-# the flush-queue erratum of releases 1.0 and 1.1, which must still show on
-# their RTL, and the same cases on the patched RTL of release 1.2
-flush-case-1.1:
-	scripts/flush_case_test.sh --expect-fail flush_pairs rtl
+# Release 1.1's RTL, which carries the flush-queue erratum: rtl/ with the
+# record engine's correction (eco/rtl.patch) taken out again, made afresh
+# each time
+REL11_RTL := build/rel11/rtl
+rel11-rtl:
+	@rm -rf $(REL11_RTL)
+	@mkdir -p $(dir $(REL11_RTL))
+	@cp -r rtl $(REL11_RTL)
+	cd $(dir $(REL11_RTL)) && patch -R -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/eco/rtl.patch
 
-flush-case-1.1-long:
-	scripts/flush_case_test.sh --expect-fail flush_pairs_long rtl
+# the erratum, which must still show on release 1.1's RTL, and the same
+# cases on rtl/, where they must pass
+flush-case-1.1: rel11-rtl
+	scripts/flush_case_test.sh --expect-fail flush_pairs $(REL11_RTL)
 
-flush-case: eco-rtl
+flush-case-1.1-long: rel11-rtl
+	scripts/flush_case_test.sh --expect-fail flush_pairs_long $(REL11_RTL)
+
+flush-case:
 	@for name in flush_pairs flush_pairs_long flush_row_end flush_triple_row_end flush_triple_cut merges_flush; do \
-	    scripts/flush_case_test.sh $$name build/eco/rtl || exit 1; \
+	    scripts/flush_case_test.sh $$name rtl || exit 1; \
 	done
 
 # the record engine alone under the labeler's flush streams: release 1.1
-# must overflow its flush queue, the patched engine must not
-record-engine-test-1.1:
-	scripts/record_engine_test.sh rtl --expect-fail
+# must overflow its flush queue, rtl/ must not
+record-engine-test-1.1: rel11-rtl
+	scripts/record_engine_test.sh $(REL11_RTL) --expect-fail
 
-record-engine-test: eco-rtl
-	scripts/record_engine_test.sh build/eco/rtl
+record-engine-test:
+	scripts/record_engine_test.sh rtl
 
 # the record engine's queue bound and record order, proved with SymbiYosys,
 # and release 1.1, which must fail the queue bound with a counterexample
-record-engine-proof-1.1:
-	scripts/record_engine_proof.sh rtl --expect-fail
+record-engine-proof-1.1: rel11-rtl
+	scripts/record_engine_proof.sh $(REL11_RTL) --expect-fail
 
-record-engine-proof: eco-rtl
-	scripts/record_engine_proof.sh build/eco/rtl
+record-engine-proof:
+	scripts/record_engine_proof.sh rtl

@@ -11,7 +11,7 @@ fail() {
     exit 1
 }
 
-rtl=build/eco/rtl
+rtl=rtl
 expect_fail=0
 for argument in "$@"; do
     case $argument in
