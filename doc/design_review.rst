@@ -65,7 +65,7 @@ The plan was reviewed before design work against the requirements alone. Concret
    * - DR-11
      - A frame's last rows and peaks leave only as later pixels arrive.
      - Low
-     - The source sends one more frame, or at least 1,056 pixels, at the end of an acquisition.
+     - The source sends one more frame, or at least 1,057 pixels, at the end of an acquisition.
      - Integration notes. Every bench run ends with a flush.
    * - DR-12
      - About 9,000 flops leave no margin in 16 chains of 600.

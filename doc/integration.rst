@@ -119,7 +119,7 @@ The skew between the rising edges of ``clk`` and ``axil_clk`` at the block's pin
 Resets
 ------
 
-``rst_n`` and ``axil_rst_n`` are asynchronous, active-low inputs. Each is synchronized inside the block by two stages on its own clock, which pass both the assertion and the release. A reset therefore acts two cycles of its clock after the pin changes, and the registers that drive output ports are reset through their data inputs and follow at the third edge. Both clocks must run while a reset is asserted, because the assertion is clocked through the synchronizer as well.
+``rst_n`` and ``axil_rst_n`` are asynchronous, active-low inputs. Each is synchronized inside the block by two stages on its own clock, which pass both the assertion and the release. The interface description gives the edges at which a reset acts. Both clocks must run while a reset is asserted, because the assertion is clocked through the synchronizer as well.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,7 @@ The block was timed with every input driven by ``sg13g2_buf_4`` and every output
 Streams
 -------
 
-The pixel output follows the input by exactly 1,054 accepted pixels, measured as 1,054 in every bench run (R07). A frame's last four rows and its last peaks therefore leave the block only as later pixels are accepted. At the end of an acquisition the source must send one more frame, or at least 1,056 further pixels, to flush the block. The flush data must begin with a start of frame, because a pixel after row 255, column 255 without one is discarded along with everything up to the next start of frame, and counts a framing error.
+The pixel output follows the input by exactly 1,054 accepted pixels, measured as 1,054 in every bench run (R07). A frame's last four rows and its last peaks therefore leave the block only as later pixels are accepted. At the end of an acquisition the source must send one more frame, or at least 1,057 further pixels, to flush the block, because the last peaks of a frame close only when the row end made by the flush's start of frame acts, 1,056 pixels after it. The flush data must begin with a start of frame, because a pixel after row 255, column 255 without one is discarded along with everything up to the next start of frame, and counts a framing error.
 
 The order in which closed peaks leave on the link is given in the interface description. Every record carries the low 8 bits of its frame number.
 

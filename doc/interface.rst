@@ -123,12 +123,12 @@ A start of frame is normally seen on the pixel that follows row 255, column 255.
    * - No ``s_axis_tlast`` on a pixel at column 255
      - Not checked. The position wraps as usual.
 
-A pixel counts at most one framing error, even when two of these cases meet on it. Each frame start, normal or not, increments ``FRAME_COUNT``. Frames are numbered from 0 after each core reset, and the low 8 bits of this number are the frame number of the peaks found in the frame.
+Markers on discarded transfers are not checked. A pixel counts at most one framing error, even when two of these cases meet on it. Each frame start, normal or not, increments ``FRAME_COUNT``. Frames are numbered from 0 after each core reset, and the low 8 bits of this number are the frame number of the peaks found in the frame.
 
 Pixel output
 ------------
 
-Every accepted pixel leaves on the pixel output with its bright and strong flags, in input order, with ``m_axis_tdata[13:0]`` equal to the bits received. The output is a delay line counted in accepted pixels. If input transfer *i* + 1,054 is sampled at rising edge *k*, pixel *i* is driven with ``m_axis_tvalid`` high from edge *k* + 1, and the receiver samples it at edge *k* + 2. With ``s_axis_tvalid`` held high, each pixel is therefore sampled at the output 1,056 clock cycles after it was sampled at the input. The last 1,054 pixels of a stream stay inside the block until later pixels push them out, so the source must send one more frame, or at least 1,056 further pixels that begin with a start of frame, at the end of an acquisition.
+Every accepted pixel leaves on the pixel output with its bright and strong flags, in input order, with ``m_axis_tdata[13:0]`` equal to the bits received. The output is a delay line counted in accepted pixels. If input transfer *i* + 1,054 is sampled at rising edge *k*, pixel *i* is driven with ``m_axis_tvalid`` high from edge *k* + 1, and the receiver samples it at edge *k* + 2. With ``s_axis_tvalid`` held high, each pixel is therefore sampled at the output 1,056 clock cycles after it was sampled at the input. The last 1,054 pixels of a stream stay inside the block until later pixels push them out, and the row end that closes the last peaks of a frame is made by the next start of frame, at stream index *j*, and acts only after input pixel *j* + 1,056 is sampled (see Peak order). The source must therefore send one more frame, or at least 1,057 further pixels that begin with a start of frame, at the end of an acquisition.
 
 ``m_axis_tuser`` and ``m_axis_tlast`` give the output pixel's frame position as the block assigned it. They do not repeat the input markers, so an ignored start of frame or a misplaced end of row is not passed on.
 
@@ -169,20 +169,20 @@ A peak leaves as two beats. The second beat has ``m_peak_tlast`` high. A peak's 
 
 The photon count of a saturated pixel is its bits 11:0 as received. All sums are exact for any peak of one frame (not in releases 1.0 and 1.1, see the erratum below). The centroid is the column sum or row sum divided by the intensity, which is left to the receiver.
 
-The block holds up to eight peaks waiting to be sent. A peak that closes while eight are waiting is dropped. It increments ``DROP_COUNT`` and sets ``STATUS.DROP``. ``PEAK_COUNT`` increments in the cycle after the second beat of a peak is taken. While ``CONTROL.PEAK_ENABLE`` was low at the start of the peak's frame, its peaks are discarded without being counted.
+The block holds up to eight peaks waiting to be sent, besides a peak whose first beat has been taken. A peak that closes while eight are waiting is dropped. It increments ``DROP_COUNT`` and sets ``STATUS.DROP``. ``PEAK_COUNT`` increments at the edge after the one that takes the second beat of a peak. While ``CONTROL.PEAK_ENABLE`` was low at the start of the peak's frame, its peaks are discarded without being counted.
 
 Peak order
 ^^^^^^^^^^
 
 The order in which closed peaks are sent is not specified, not even between peaks of different frames. Each record carries its frame number, and a receiver that needs an order must sort. What is specified is the latest time at which a peak is sent.
 
-A peak closes at a row end, made by the pixel in column 0 after the first row that adds no pixel to the peak, or by the first pixel of the next frame (see the specification). Let *j* be the stream index of that pixel. The row end acts at the first rising edge of ``clk`` after input pixel *j* + 1,056 is sampled, and the peak is not sent before that edge. From that edge on, the second beat of the peak is taken within
+A peak closes at a row end, made by the pixel in column 0 after the first row that adds no pixel to the peak, or by the first pixel of the next frame (see the specification). Let *j* be the stream index of that pixel. The row end acts at the first rising edge of ``clk`` after input pixel *j* + 1,056 is sampled, and the peak is not sent before that edge. Count the rising edges at which ``m_peak_tready`` is high, from the act edge on and including it. Unless the peak is dropped, its second beat is taken at or before the edge at which this count reaches
 
-    *W* = 192 + 5·*S* + 8·*R*
+    *W* = 64 + 2·``LABELS`` + 5·*S* + 8·*R*
 
-cycles in which ``m_peak_tready`` is high, unless the peak is dropped. *S* is the number of strong pixels and *R* the number of pixels in column 0 (a pixel with ``m_axis_tuser`` high or after one with ``m_axis_tlast`` high) among the output pixels from pixel *j* to the last one driven before the second beat is taken. With ``m_peak_tready`` held high no peak is dropped, because the link sends a peak every two cycles and the record engine needs at least two cycles for each peak.
+which is 192 + 5·*S* + 8·*R* with the 64 labels of the block as delivered. *S* is the number of strong pixels and *R* the number of pixels in column 0 (a pixel with ``m_axis_tuser`` high or after one with ``m_axis_tlast`` high) among the output pixels from pixel *j* to the last one driven up to that edge. With ``m_peak_tready`` held high no peak is dropped, because the link sends a peak every two cycles and the record engine needs at least two cycles for each peak.
 
-*W* follows from the record engine. Each label's record is read in one slot of two cycles on the record port, and each flush takes one slot ahead of any read. When the peak closes, at most 64 labels are in use, and reading all of them takes 128 cycles. The record engine reads the waiting root with the smallest label first, so a peak that closes later can be sent first. Any further label that such a peak holds was taken after the row end, at most one for each strong pixel. A strong pixel therefore adds at most one read and one flush (4 cycles, counted as 5, the figure of releases 1.0 and 1.1, whose flushes could wait one cycle more). A row end adds one flush and holds the reads until every flush queued up to it has been written (8 cycles). The remaining 64 cycles cover the three cycles to the first read, a slot in progress, up to seven flushes queued before the row end, ten cycles from the last read to the second beat, and up to seven peaks ahead in the queue.
+*W* follows from the record engine. Each label's record is read in one slot of two cycles on the record port, and each flush takes one slot ahead of any read. When the peak closes, at most ``LABELS`` labels are in use, and reading them takes 2·``LABELS`` cycles. The record engine reads the waiting root with the smallest label first, so a peak that closes later can be sent first. Any further label that such a peak holds was taken after the row end, at most one for each strong pixel. A strong pixel therefore adds at most one read and one flush (4 cycles, counted as 5, the figure of releases 1.0 and 1.1, whose flushes could wait one cycle more). A row end adds one flush and holds the reads until every flush queued up to it has been written (8 cycles). The remaining 64 cycles cover the three cycles to the first read, a slot in progress, up to seven flushes queued before the row end, ten cycles from the last read to the second beat, and up to seven peaks ahead in the queue.
 
 Where about one pixel in five is strong over a long stretch, *W* grows as fast as time and limits nothing. This is the case under a sustained worst pattern, such as 64 one-pixel vertical stripes (328 cycles of *W* for each row of 256 pixels), where flushes can take every slot of the record port while the pattern lasts and closed peaks wait.
 
@@ -275,7 +275,24 @@ Configuration timing
 Counters and status
 ^^^^^^^^^^^^^^^^^^^
 
-Counters and status flags belong to the core and are read across by the register interface. While ``CONTROL.CLEAR_COUNTERS`` is 1 all five counters are held at zero. It stays 1 until it is written with 0. Writing 1 to a ``STATUS`` bit clears it. The clear reaches the core as a level of one ``axil_clk`` period and acts in its first ``clk`` cycle. A status event in that cycle or later sets the flag, so an event is never lost. A read returns the value that the counter or flag had one ``clk`` cycle before the read was accepted, or later.
+Counters and status flags belong to the core and are read across by the register interface. While ``CONTROL.CLEAR_COUNTERS`` is 1 all five counters are held at zero. It stays 1 until it is written with 0. Writing 1 to a ``STATUS`` bit clears it. The clear reaches the core as a level of one ``axil_clk`` period and acts in its first ``clk`` cycle. A status event in that cycle or later sets the flag, so an event is never lost. A read accepted at edge *a* returns the value held after edge *a* − 1, or a later one.
+
+``PEAK_COUNT`` counts as the peak link describes. The other counters and the flags count an event at these rising edges of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Counter and flag
+     - Edge at which an event is counted
+   * - ``FRAME_COUNT``
+     - The second edge after the edge that samples the frame start
+   * - ``FRAMING_COUNT``, ``STATUS.FRAMING``
+     - The second edge after the edge that samples the transfer with the error
+   * - ``OVERFLOW_COUNT``, ``STATUS.OVERFLOW``
+     - For strong pixel *i*, the first edge after input pixel *i* + 1,055 is sampled
+   * - ``DROP_COUNT``, ``STATUS.DROP``
+     - The edge at which the record engine hands the peak to the full queue. It is free between the edge at which the row end that closes the peak acts and the last edge that the peak's bound *W* allows for its second beat (see Peak order)
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
@@ -294,13 +311,13 @@ Requests that meet
      - The flag stays set.
    * - ``CLEAR_COUNTERS`` and a counted event together
      - The counter is zero.
-   * - A peak closes while eight peaks wait
+   * - A peak closes while eight peaks wait, besides a peak whose first beat has been taken
      - The new peak is dropped. Waiting peaks are kept.
 
 Resets
 ------
 
-Each domain has its own reset, synchronized by two stages, so assertion and release take effect two cycles of the domain's clock after the pin changes. The registers that drive output ports take the reset one cycle later, at the next edge of their clock, because they are reset through their data inputs (see the specification).
+Each domain has its own reset, synchronized by two stages, which pass both assertion and release. If the pin changes before rising edge *f* of the domain's clock, the synchronized reset changes at edge *f* + 1, and the registers that drive outputs follow at edge *f* + 2, because they are reset through their data inputs (see the specification). After a release of ``rst_n``, the first transfer that can be accepted is the one sampled at edge *f* + 2.
 
 .. list-table::
    :header-rows: 1
