@@ -122,14 +122,15 @@ if {$mode eq "flow"} {
 if {$mode eq "scan_shift"} {
     # The tester drives both resets straight to the clear pins and changes
     # them only in the middle half of the shift period, from a quarter to
-    # three quarters of it after a rising edge at the clock pin, so recovery
-    # and removal are checked at every clear pin against that window.
+    # three quarters of it after the mean clock arrival, as the scan ports
+    # count, so recovery and removal are checked at every clear pin against
+    # that window.
     set reset_earliest [expr {0.25 * $core_period}]
     set reset_latest [expr {0.75 * $core_period}]
-    set_input_delay -clock clk -min $reset_earliest [get_ports rst_n]
-    set_input_delay -clock clk -max $reset_latest [get_ports rst_n]
-    set_input_delay -clock axil_clk -min $reset_earliest [get_ports axil_rst_n]
-    set_input_delay -clock axil_clk -max $reset_latest [get_ports axil_rst_n]
+    set_input_delay {*}$outside -min $reset_earliest [get_ports rst_n]
+    set_input_delay {*}$outside -max $reset_latest [get_ports rst_n]
+    set_input_delay {*}$register_outside -min $reset_earliest [get_ports axil_rst_n]
+    set_input_delay {*}$register_outside -max $reset_latest [get_ports axil_rst_n]
 } else {
     # Otherwise each reset port reaches only the first stage of its
     # domain's two-flop synchronizer. The delays count from the clock edge

@@ -27,17 +27,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-
-# The outline was frozen with the RTL, from the frozen netlist at 53%. The
-# platform's Liberty maps that RTL into 269 um2 more, which would widen the
-# core by one site, so the frozen core stands unless the cells outgrow it.
-set frozen_core {2010.24 1436.40}
-if {($cell_area + $macro_area) / ([lindex $frozen_core 0] * [lindex $frozen_core 1]) <= $utilization + 0.001} {
-    lassign $frozen_core core_width core_height
-}
+# The outline was frozen with the RTL, from the frozen netlist at 53%, and
+# the chip's floorplan holds it, so a later change to the RTL keeps it and
+# moves the utilization instead (53.6% with the record engine's correction).
+set core_width 2010.24
+set core_height 1436.40
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

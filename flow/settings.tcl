@@ -57,7 +57,6 @@ set abc_load_ff 10
 # floorplan
 set site CoreSite
 set utilization 0.53
-set aspect_ratio 1.4
 set core_margin {10.08 11.34}
 set halo 20.0
 set south_gap 40.0

@@ -60,6 +60,17 @@ name = "scan_out*"
 modes = ["func", "scan_shift"]
 output_pct = [0, 25]
 
+# the tester's window for the resets while shifting
+[[timing.port]]
+name = "rst_n"
+modes = ["scan_shift"]
+input_pct = [25, 75]
+
+[[timing.port]]
+name = "axil_rst_n"
+modes = ["scan_shift"]
+input_pct = [25, 75]
+
 [[timing.port]]
 name = "s_axis_*"
 modes = ["scan_shift"]
