@@ -143,7 +143,6 @@ create_blockage -soft -region [list [expr {$record_left + $record_width - $mouth
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $row_min_width
 
 source flow/pins.tcl
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
 set report_file [open $reports/floorplan.rpt w]
 puts $report_file [format "cell area %.1f um2 after buffer removal" $cell_area]

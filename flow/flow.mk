@@ -50,7 +50,7 @@ $(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.stamp
 	$(call run,synth,$(YOSYS) -c flow/synth.tcl,$@)
 
 $(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/synth.v
-$(FLOW_OUT)/floorplan.stamp: STAMP_INPUTS = $(FLOW_OUT)/synth.v flow/floorplan.tcl flow/pins.tcl flow/open.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/floorplan.stamp: STAMP_INPUTS = $(FLOW_OUT)/synth.v flow/floorplan.tcl flow/pins.tcl views/whithorn_pkf.lef flow/open.tcl $(FLOW_COMMON)
 $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.stamp
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl,$@)
 
@@ -65,7 +65,7 @@ $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.stamp
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl,$@)
 
 $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/pdn.odb
-$(FLOW_OUT)/place.stamp: STAMP_INPUTS = $(FLOW_OUT)/pdn.odb flow/place.tcl flow/pins.tcl flow/spares.tcl flow/scan_chains.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
+$(FLOW_OUT)/place.stamp: STAMP_INPUTS = $(FLOW_OUT)/pdn.odb flow/place.tcl flow/spares.tcl flow/scan_chains.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
 $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.stamp
 	$(call run,place,$(OPENROAD) flow/place.tcl,$@)
 

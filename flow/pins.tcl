@@ -1,28 +1,42 @@
-# pin sides from the macros' places
-proc macro_box {name} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set box [[$block findInst $name] getBBox]
-    return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+# The signal pins were placed for release 1.1 in the regions of their edges
+# that the macros leave free, next to the logic they serve, and the chip's
+# floorplan holds them since. Each takes the layer and place that the
+# committed LEF gives it, so that a new netlist moves no pin.
+set frozen_lef views/whithorn_pkf.lef
+set source [open $frozen_lef]
+set lines [split [read $source] "\n"]
+close $source
+
+set pin ""
+set placed 0
+foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line - name]} {
+        set pin $name
+        continue
+    }
+    if {$pin eq ""} continue
+    if {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+        set pin ""
+        continue
+    }
+    regexp {^\s*LAYER\s+(\S+)} $line - layer
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line - left bottom right top]} {
+        place_pin -pin_name $pin -layer $layer \
+            -location [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]] \
+            -pin_size [list [expr {$right - $left}] [expr {$top - $bottom}]]
+        incr placed
+        set pin ""
+    }
 }
 
-lassign [macro_box u_row_store.u_ram0.u_macro] - north_row_bottom
-lassign [macro_box u_row_store.u_ram2.u_macro] - - north_row_right
-lassign [macro_box u_row_store.u_ram4.u_macro] - - gap_left south_row_top
-lassign [macro_box u_row_store.u_ram5.u_macro] gap_right - south_row_right
-lassign [macro_box u_record_engine.u_ram_lo.u_macro] - channel_top
-lassign [macro_box u_record_engine.u_ram_hi.u_macro] - record_bottom - channel_bottom
-set die [[ord::get_db_block] getDieArea]
-set die_right [expr {double([$die xMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-
-proc span {from to} {
-    return [format "%.2f-%.2f" $from $to]
+# every signal port must have found its pin
+set signal_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+    }
 }
-
-set_io_pin_constraint -pin_names {s_axis_*} -region left:[span [expr {$south_row_top + $halo}] [expr {$north_row_bottom - $halo}]]
-set_io_pin_constraint -pin_names {m_axis_*} -region right:[span [expr {$record_bottom - $halo - 200}] [expr {$record_bottom - $halo}]]
-set_io_pin_constraint -pin_names {m_peak_*} -region right:[span $channel_bottom $channel_top]
-set_io_pin_constraint -pin_names {s_axil_* axil_clk axil_rst_n} -region top:[span [expr {$north_row_right + $halo}] $die_right]
-set_io_pin_constraint -pin_names {clk rst_n} -region bottom:[span [expr {$gap_left + $halo}] [expr {$gap_right - $halo}]]
-set_io_pin_constraint -pin_names {test_mode scan_en scan_in* scan_out*} -region bottom:[span [expr {$south_row_right + $halo}] $die_right]
+if {$placed != $signal_ports} {
+    error "pins: $placed pins in $frozen_lef for $signal_ports signal ports"
+}
+puts "pins: $placed signal pins placed from $frozen_lef"

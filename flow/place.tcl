@@ -8,11 +8,6 @@ dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# first placement without pins, then pins next to their logic
-global_placement -skip_io -density $place_density
-source flow/pins.tcl
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
-
 global_placement -density $place_density -routability_driven -timing_driven
 
 # spare clusters, then scan chains by location, the spare flops included

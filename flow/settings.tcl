@@ -66,8 +66,6 @@ set mouth_depth 30.0
 set row_min_width 14.0
 set manufacturing_grid 0.005
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-set pin_layers_horizontal {Metal3 Metal5}
-set pin_layers_vertical {Metal2 Metal4}
 set supply_layer TopMetal1
 
 # power grid
