@@ -46,12 +46,12 @@ The plan was reviewed before design work against the requirements alone. Concret
      - A freed label still pointing at an old root, or a label retired before its first flush, adds an old record to a later peak.
      - Medium
      - Freed entries point at themselves again. Allocated and record-valid bits gate the broadcast and the emission.
-     - Run ``merges`` (label reuse after U-shaped merges and after a merge in a run's first two pixels).
+     - Run ``merges_flush`` (label reuse after U-shaped merges and after a merge in a run's first two pixels).
    * - DR-8
      - A root change followed by a merge asks for four record reads in two cycles, and a row end can ask for three flushes in three cycles.
      - Medium
      - A flush queue of four entries with priority over emission, and the bound stated in the specification.
-     - Run ``merges``, with the assertion that the flush queue never overflows.
+     - Run ``merges_flush``, with the assertion that the flush queue never overflows.
    * - DR-9
      - The concentrator's grid adds its drop to the block's, so a block at the full 3% exceeds 3% at its cells.
      - Medium
@@ -61,7 +61,7 @@ The plan was reviewed before design work against the requirements alone. Concret
      - A bottom-edge peak could merge with the next frame's top-edge peak.
      - Low
      - Every open root closes at a frame end and row 0 masks its north neighbours.
-     - Runs ``merges`` and ``pixels`` (peaks on both frame edges).
+     - Runs ``merges_flush`` and ``pixels`` (peaks on both frame edges).
    * - DR-11
      - A frame's last rows and peaks leave only as later pixels arrive.
      - Low
@@ -121,7 +121,7 @@ The plan was reviewed before design work against the requirements alone. Concret
      - Under a sustained worst pattern (128 one-pixel vertical stripes) flushes take every record port cycle.
      - Low
      - Closed peaks wait and labels return late. The specification states the bound.
-     - Run ``merges`` (vertical stripes).
+     - Run ``merges_flush`` (vertical stripes).
    * - DR-23
      - One surplus pixel after a frame's 65,536th starts a new frame, and the real start of frame one pixel later is ignored as too early. Every later frame is then shifted by one pixel until a core reset.
      - High
@@ -136,7 +136,7 @@ The plan was reviewed before design work against the requirements alone. Concret
      - A root closing at a row end could be read for emission while that row end's flushes were still in flight, so its last run could be missed.
      - Medium
      - Emission of a closed root waits until every flush queued up to its closing row end has been written. In the previous RTL the read of each record word came after its write, so no wrong sum was produced, but 617 of 967 emissions in the workload started with such flushes in flight.
-     - An assertion in ``pkf_record_engine`` in every bench run, and runs ``framing`` and ``merges`` (peaks closing at row 255, column 255 and at cut frames, checked bit-exact). These runs also passed on the previous RTL.
+     - An assertion in ``pkf_record_engine`` in every bench run, and runs ``framing`` and ``merges_flush`` (peaks closing at row 255, column 255 and at cut frames, checked bit-exact). These runs also passed on the previous RTL.
    * - DR-26
      - ``clk`` and ``axil_clk`` arrive from separate branches of the chip's tree. Skew between the two pins is seen by no timing run, since the block's Liberty view has no register paths between the clocks.
      - Medium
@@ -151,7 +151,7 @@ The plan was reviewed before design work against the requirements alone. Concret
      - In a row whose runs alternate between one peak and others on every second pixel (a comb whose teeth stand between one-pixel peaks), every second flush is of a record whose write-back started four cycles earlier behind another flush. Release 1.1 holds that flush for one cycle, so two flushes take five cycles while they arrive every four. The queue of four is written with no full check, entries are overwritten, and peaks leave with wrong sums or with the contents of stale records. DR-8's bound did not hold, and no run reached the case.
      - High
      - The flush forwards instead of waiting. A second pair of sum registers holds the sums of the flush before the last, and every flush starts in the first free slot. The queue bound is proved under the labeler's arrival rule.
-     - Runs ``flush_pairs`` and ``flush_pairs_long``, part of ``merges_flush`` in the ECO configuration, which fail on release 1.1 (``make flush-case-1.1``, R16). The unit bench ``make record-engine-test`` (``make record-engine-test-1.1`` must fail), and the proof ``make record-engine-proof``.
+     - Runs ``flush_pairs`` and ``flush_pairs_long``, part of ``merges_flush``, which fail on release 1.1 (``make flush-case-1.1``, R16). The unit bench ``make record-engine-test`` (``make record-engine-test-1.1`` must fail), and the proof ``make record-engine-proof``.
    * - DR-29
      - The plan gave no operand selects. With release 1.1's word-1 memory select, which is the complement of the forward flag, a flush that takes the older sums also adds stale read data, and with the forward flag widened it takes both sum registers at once. Both variants wrote wrong words in the alternating case.
      - Medium
@@ -176,17 +176,17 @@ The plan was reviewed before design work against the requirements alone. Concret
      - The stored operand feeds the first record adder stage, the block's most repaired setup path, and the plan widened its AND-OR from three terms to five. The new registers are 128 direct flop-to-flop paths, which with clock gates of their own would launch and capture on different gated clocks.
      - Medium
      - The older sum registers share the clock gates of the last flush's sum registers, which have the same enables, and hang on the same leaves.
-     - Sign-off timing of the ECO at every corner, compared with R15 in the ECO's run record.
+     - Sign-off timing of the ECO at every corner, compared with R15 in the ECO's run record (release 1.2), and of release 1.3 (R22).
    * - DR-34
      - The fix needs 132 flops and several hundred gates in the record channel, against two spare flops in each of 70 clusters, so it cannot be made in metal.
      - Medium
-     - A base-layer ECO on release 1.1's database: the changed registers' cones are copied in, dead gates removed, new cells placed on the final stage's fill, clock, reset and scan connected, routed and repaired, with outline, pins and LEF kept.
-     - The ECO's sign-off configuration with its ``[frozen]`` table, the scan shift and reset checks on the ECO's netlist and database.
+     - A base-layer ECO on release 1.1's database: the changed registers' cones are copied in, dead gates removed, new cells placed on the final stage's fill, clock, reset and scan connected, routed and repaired, with outline, pins and LEF kept (release 1.2). Release 1.3 builds the corrected RTL with the whole flow in the same outline.
+     - The ECO's sign-off configuration with its ``[frozen]`` table, the scan shift and reset checks on the ECO's netlist and database (release 1.2), and sign-off of release 1.3 (R22).
    * - DR-35
      - The plan did not give the reset and scan of the new flops.
      - Low
      - Every new flop takes the core reset through its clear pin, as the record engine's others do, and joins a ``clk`` chain.
-     - The four-state reset check on the patched RTL, the resynthesized and the final netlist, and the scan shift check on the ECO's database.
+     - The four-state reset check on the patched RTL, the resynthesized and the final netlist, and the scan shift check on the ECO's database (release 1.2) and on release 1.3's (R22).
    * - DR-36
      - The specification, the interface description and this table still described the wait and a queue that never overflows.
      - Low

@@ -442,7 +442,7 @@ Every clock gate is split into copies that each drive one compact group of at mo
 Closure margins
 ^^^^^^^^^^^^^^^
 
-The flow times every stage as sign-off does: the platform's Liberty, the kit's extraction rules with the LEF's via resistance, and wire capacitance scaled by 1.12 at the slow and by 0.88 at the fast corner. The margins below are what the flow holds beyond the limits.
+The flow times every stage as sign-off does: the platform's Liberty, the kit's extraction rules with the LEF's via resistance, and wire capacitance scaled by 1.12 at the slow corner, 1.0 at the typical corner and 0.88 at the fast corner, each factor applied to the values as extracted. The margins below are what the flow holds beyond the limits.
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +503,8 @@ The testbench ``tb/whithorn_pkf_tb.sv`` drives the ports from the test cases in 
      - Every label in use, new peaks counted as label overflows, and exactly ``LABELS`` open peaks
    * - ``framing``
      - Surplus transfers after row 255, column 255, frames cut at columns 1, 37 and 255, markers 1,055 and 1,056 pixels after a start of frame
-   * - ``merges``
-     - Root changes and merges on consecutive pixels, at row ends and on the first pixels of runs, U shapes whose labels are reused, and peaks on the last and first rows of consecutive frames
+   * - ``merges_flush``
+     - Root changes and merges on consecutive pixels, at row ends and on the first pixels of runs, U shapes whose labels are reused, and peaks on the last and first rows of consecutive frames, then the record engine's five flush patterns (below)
    * - ``pixels``
      - Sums past 32 bits, and bright pixels whose pass-2 windows hold fewer than two eligible pixels
    * - ``thresholds``
@@ -518,7 +518,7 @@ Assertions in the RTL check that no row-store macro port gets two requests in on
 
 The same runs are made on the synthesized and the final netlist by sign-off, from three random start states and from all ones, with scan held off. Sign-off also draws mutants of the RTL and measures line and branch coverage over all runs. A mutant in bit 27 of ``PEAK_COUNT`` survives sign-off's draw, because reaching that bit through the ports takes 2\ :sup:`27` peaks and a bench run may not reach inside the design. The directed test ``make carry-test`` (``tb/peak_count_carry_tb.sv``, Icarus) presets the counter to 0x07FF_FFFD from the testbench, sends six single-pixel peaks through the ports, and reads ``PEAK_COUNT`` over AXI4-Lite after each one, across the carry into bit 27 and through a clear. With bit 27 of the increment held at zero in a copy of the RTL (``make carry-test-fault``) it fails at the third peak. The test cannot join sign-off's mutant check as an extra bench, because that check simulates a flattened copy of the design in which the preset's hierarchical name no longer exists, and the bench then does not build. Two more mutants survive the draw. Neither has shown a difference at the block's ports, and neither has been proven equivalent there. Each is caught instead by a directed testbench of its own unit in Icarus. These benches stand beside sign-off's mutant check for the same reason as the carry test, since the flattened copy has no such units. The first mutant forces bit 4 of the first root high in the comparison of two merging roots, so that root 16 wins over root 1. The peak's sums do not depend on that choice, and the order in which peaks leave is free within the bound of the interface description. ``make root-merge-test`` (``tb/merge_root_tb.sv``) drives ``pkf_labeler`` with a pattern in which root 1 in the north-west meets root 16 in the north-east, and root 17 in the west meets root 15 in the north-east. Against the rule under Labeling (the smaller root wins, and every entry of the retired root is rewritten to the winner), it checks the label that each merging pixel's run is flushed to, the roots closed at every row end and the labels whose entry is each root. With the mutant planted in a copy of the RTL (``make root-merge-test-fault``), the first merge's run is flushed to label 16, root 16 closes in place of root 1, and root 1 holds no label. The second mutant removes the reset of ``centre_words``, a two-word shift register of pixel words in the first statistics pass. A core reset clears the pixel pipeline (interface description, Resets), and a column reaches the output of a pass as the flag of its middle pixel 12 enabled cycles after it is taken (Row store), so the first 11 outputs after a release can only be cleared words. ``make centre-reset-test`` (``tb/centre_reset_tb.sv``) resets ``pkf_window_stats`` twice in mid-traffic, once right after an accepted column and once in a gap, with the enable low during the reset as at the block. It takes a column in the first cycle after each release and checks that the first 11 outputs are zero and the later ones are the middle words of the new columns. With the mutant planted (``make centre-reset-test-fault``), the 7th and 8th enabled cycles after the release give two words of the pixels taken before the reset. At the block's ports these words are expected to stay hidden, because they stand for pixels before the first frame start, which are never used. This is reasoned from the RTL and not proven.
 
-The record engine of release 1.2 has a unit testbench and proofs of its own, beside the runs above. ``make record-engine-test`` (``tb/record_engine_tb.sv``, Icarus) drives ``pkf_record_engine`` with the real memory wrappers from a model of the labeler working on generated images, feeds the same pixels to the real ``pkf_labeler`` and fails on any difference in flushes, closures or matches, so every flush stream is one that the labeler produces. It checks every peak against the sum of its flushes, every written word, and a queue of at most four entries. Five cases of the block's testbench drive the record engine's flush patterns: ``flush_pairs`` and ``flush_pairs_long`` (the comb of the erratum, to columns 44 and 200), ``flush_row_end`` (a flush four cycles after the last one of its record with no flush between, across a row end), ``flush_triple_row_end`` and ``flush_triple_cut`` (three flushes in three cycles at a row end and at a cut frame). The ECO's sign-off configuration runs ``merges_flush`` in place of ``merges``, which is the ``merges`` run followed by the five patterns, each after a core reset and with its frame cut at row 32 so that the case fits the testbench's memories. ``make flush-case`` runs all six in Icarus on the patched RTL. ``make flush-case-1.1`` and ``make record-engine-test-1.1`` must fail on release 1.1's RTL.
+The record engine has a unit testbench and proofs of its own, beside the runs above. ``make record-engine-test`` (``tb/record_engine_tb.sv``, Icarus) drives ``pkf_record_engine`` with the real memory wrappers from a model of the labeler working on generated images, feeds the same pixels to the real ``pkf_labeler`` and fails on any difference in flushes, closures or matches, so every flush stream is one that the labeler produces. It checks every peak against the sum of its flushes, every written word, and a queue of at most four entries. Five cases of the block's testbench drive the record engine's flush patterns: ``flush_pairs`` and ``flush_pairs_long`` (the comb of the erratum, to columns 44 and 200), ``flush_row_end`` (a flush four cycles after the last one of its record with no flush between, across a row end), ``flush_triple_row_end`` and ``flush_triple_cut`` (three flushes in three cycles at a row end and at a cut frame). The bench run ``merges_flush`` is the ``merges`` case followed by the five patterns, each after a core reset and with its frame cut at row 32 so that the case fits the testbench's memories. ``make flush-case`` runs all six in Icarus. ``make flush-case-1.1`` and ``make record-engine-test-1.1`` must fail on release 1.1's RTL, which ``make rel11-rtl`` rebuilds in ``build/rel11/rtl/`` by taking the correction (``eco/rtl.patch``) out of a copy of ``rtl/``.
 
 ``make record-engine-proof`` runs SymbiYosys on ``eco/formal/record_engine.sby``, with the engine's free inputs as ports of a harness, clock gates as enables and the memories replaced by a model of one tracked record with the wrappers' latency (free data for every other address). The results are these.
 
@@ -547,4 +547,4 @@ The proofs do not cover the sums formed from the operands, emission reads agains
 RTL freeze
 ----------
 
-The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. Release 1.2 leaves ``rtl/`` as it is, so that release 1.1's database can still be built from it, and carries its change to ``pkf_record_engine`` as ``eco/rtl.patch``, which ``make eco-rtl`` applies to a copy in ``build/eco/rtl/`` (R16, R17). The die derived under Sizes is the die-area goal, which the locked limits (``signoff/whithorn_pkf.limits.toml``) hold on ``die_area_um2``.
+The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. The one change since, the record engine's correction of the flush-queue erratum (R16), was first laid out as an ECO on release 1.1's database (release 1.2, with the change kept as ``eco/rtl.patch``) and is now part of ``rtl/``, from which the whole flow builds release 1.3 (R22). The die derived under Sizes is the die-area goal, which the locked limits (``signoff/whithorn_pkf.limits.toml``) hold on ``die_area_um2``.
