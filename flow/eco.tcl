@@ -20,8 +20,13 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
 }
 
 # One extraction, scaled as sign-off scales it for each corner in turn.
+# adjust_rc keeps the last factor for the next extraction in the session
+# and scales that one relative to it, so the factor goes back to 1 first.
+# Without that, the second extraction of R24's stage read every corner at
+# 1/0.88 of sign-off's capacitance.
 proc extract_corners {} {
     global out
+    adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
     write_corner_extractions $::env(CORNERS) $out/eco
     foreach at $::env(CORNERS) {
         read_spef -corner $at $out/eco_$at.spef
