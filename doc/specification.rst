@@ -457,6 +457,9 @@ The flow times every stage as sign-off does: the platform's Liberty, the kit's e
    * - Hold on the global route
      - 80 ps
      - Detailed routing adds coupling that the guides do not show
+   * - Setup in the ECO stage
+     - 150 ps
+     - The hold cells and the routing of the changed nets that follow the repair took 106 ps from the write data of ``u_ram_hi`` (R25)
    * - Hold in the ECO stage
      - 30 ps
      - Extracted wires, the same as sign-off's
@@ -547,4 +550,4 @@ The proofs do not cover the sums formed from the operands, emission reads agains
 RTL freeze
 ----------
 
-The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. The one change since, the record engine's correction of the flush-queue erratum (R16), was first laid out as an ECO on release 1.1's database (release 1.2, with the change kept as ``eco/rtl.patch``) and is now part of ``rtl/``, from which the whole flow builds release 1.3 (R24). The die derived under Sizes is the die-area goal, which the locked limits (``signoff/whithorn_pkf.limits.toml``) hold on ``die_area_um2``.
+The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. The one change since, the record engine's correction of the flush-queue erratum (R16), was first laid out as an ECO on release 1.1's database (release 1.2, with the change kept as ``eco/rtl.patch``) and is now part of ``rtl/``, from which the whole flow builds release 1.3 (R25). The die derived under Sizes is the die-area goal, which the locked limits (``signoff/whithorn_pkf.limits.toml``) hold on ``die_area_um2``.

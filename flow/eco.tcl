@@ -233,10 +233,13 @@ if {$leaf_buffers || $macro_buffers} {
     begin_edit
 }
 
-# slew, capacitance and setup on the extracted wires
+# Slew, capacitance and setup on the extracted wires. Setup keeps a margin
+# for the hold cells and the routing of the changed nets that follow: in
+# R25 they took 0.106 ns from the write data of u_ram_hi, which the stage
+# had left at +0.025 ns and sign-off read at -0.081 ns.
 set_dont_use $flow_dont_use
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin 0.15 -verbose
 
 # Hold is repaired at every corner. What repair leaves gets delay cells at
 # its endpoint pins, one a round, unless the endpoint's setup slack at the
