@@ -102,15 +102,15 @@ Clocks
    * - Pin
      - Frequency
      - Source
-     - Insertion delay inside the block (slow corner, R15)
+     - Insertion delay inside the block (slow corner, R26)
    * - ``clk``
      - 137.5 MHz
      - The chip's core clock
-     - Registers 2.397 to 3.105 ns, SRAM macro pins 1.877 to 2.152 ns
+     - Registers 2.074 to 2.790 ns, SRAM macro pins 1.626 to 1.924 ns
    * - ``axil_clk``
      - 68.75 MHz
      - ``clk`` divided by two outside the block
-     - Registers 2.779 to 2.836 ns
+     - Registers 2.535 to 2.574 ns
 
 ``axil_clk`` must be divided synchronously from ``clk`` outside the block, with its rising edges aligned to every second rising edge of ``clk`` at the block's pins. The two clocks are timed together inside the block and data crosses between them without synchronizers, so the chip must hold this alignment. The block's ``axil_clk`` tree is built to the insertion delay of its ``clk`` tree, so the skew at the pins is also the skew seen between the crossing registers. In scan shift both clocks run at 25 MHz.
 
@@ -184,12 +184,12 @@ The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps, 4
 
 The chip must cross the straps with its own TopMetal2 grid and connect at every crossing of the same net. The IR-drop figure assumes horizontal TopMetal2 straps, one pair every 150 um from the die's lower edge, with ``VDD`` centred at y = 37.5 um and ``VSS`` at y = 112.5 um within each pitch. That gives 259 feed points, 133 for ``VDD`` and 126 for ``VSS``, which ``scripts/power_sources.tcl`` writes from the power grid into ``signoff/whithorn_pkf.power.toml``. A chip grid with another pitch or offset needs new feed points and a new IR-drop run.
 
-The specified static drop is 3% per rail from the chip's supply to the block's cells, and the drops of the two grids add. The block's grid is designed for about 1.5% from the crossings, which leaves about 1.5% for the concentrator's own grid up to the crossings. With the feed points above, the block's drop was 0.40% (4.77 mV) on ``VDD`` and 0.25% (2.98 mV) on ``VSS`` at 140.3 mW, the power of the gate-level workload at the typical corner (R15). The worst ``VDD`` point lies in the south-east corner, east of the last ``VDD`` strap at x = 1,922.58 um, where the rails are fed from one side only.
+The specified static drop is 3% per rail from the chip's supply to the block's cells, and the drops of the two grids add. The block's grid is designed for about 1.5% from the crossings, which leaves about 1.5% for the concentrator's own grid up to the crossings. With the feed points above, the block's drop was 0.37% (4.40 mV) on ``VDD`` and 0.26% (3.18 mV) on ``VSS`` at 141.5 mW, the power of the gate-level workload at the typical corner (R26). The worst ``VDD`` point lies at the west edge, at (24.7, 959.6) um.
 
 Decap and spare cells
 ---------------------
 
-From release 1.1 the base layers carry decoupling capacitance and spare cells. Both are described in the specification (Decoupling capacitance, Spare cells), and the figures below are from run R15.
+From release 1.1 the base layers carry decoupling capacitance and spare cells. Both are described in the specification (Decoupling capacitance, Spare cells). The figures below are those of release 1.1 (run R15). On R26's database ``make base-report`` counts 53,439 decap cells in 598,828 um\ :sup:`2` (20.7% of the core, about 1.63 nF scaled by area from R15's estimate), 1,400 spare cells in the same 70 clusters with every row point within 247.9 um of a cluster, and 158.3 pF on the clock nets.
 
 The block holds 55,925 decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) of about 1.73 nF, 11.3 times the capacitance of its clock nets, in 21.9% of the core. About a third of it stands beside the clock tree's drivers and in the densest logic, placed before detailed routing, and the rest fills the gaps left after the last repair. Their leakage is about 38.5 uW at the typical corner, and they are in the netlist for LVS. The decap is an estimate from the kit's typical transistor model, and the droop that it allows at a clock edge (about 8% by charge sharing, the decap alone) is an estimate too. The chip's own decap and package are not part of it, and no dynamic drop was analysed.
 
@@ -278,7 +278,7 @@ Release 1.2
 
 Release 1.2 corrects the record engine's erratum of releases 1.0 and 1.1 (interface description, Erratum of releases 1.0 and 1.1) by an ECO on release 1.1's routed database. Die, core, pins, pin order and the LEF are those of release 1.1. The change needed 132 flops and about 540 gates in the record channel, against 58 spare flops and 464 spare gates in the 29 clusters within 200 um of the record engine, so it could not be made in metal. It changes the base layers.
 
-Release 1.2 is the commit tagged ``release-1.2`` (``runs/release_1.2.rst``). Run R21, one uninterrupted build of both releases from a clean checkout, gave SIGNOFF PASS with ``--release`` for release 1.1 and for the ECO, and rebuilt R20's try m, from which the ECO's views and record were taken, byte for byte. The table below gives that layout. The counts of cells added, removed, resized and moved and of nets rerouted are those of sign-off's ``[frozen]`` comparison with release 1.1's database, which counts neither the fill nor the decap taken out to make room (``runs/r20_eco_signoff.rst``, ``runs/release_1.2.rst``).
+Release 1.2 is the commit tagged ``release-1.2`` (``runs/release_1.2.rst``), where ``make signoff`` builds release 1.1 and then the ECO (``eco/``, ``eco/eco.mk``). Later commits keep those scripts but no longer run them. Run R21, one uninterrupted build of both releases from a clean checkout, gave SIGNOFF PASS with ``--release`` for release 1.1 and for the ECO, and rebuilt R20's try m, from which the ECO's views and record were taken, byte for byte. The table below gives that layout. The counts of cells added, removed, resized and moved and of nets rerouted are those of sign-off's ``[frozen]`` comparison with release 1.1's database, which counts neither the fill nor the decap taken out to make room (``runs/r20_eco_signoff.rst``, ``runs/release_1.2.rst``).
 
 The ECO copied the fan-in cones of the 84 register and clock-gate inputs whose logic changed, and added the 132 new registers. Cells that drove only the replaced logic were removed. New cells went onto free sites and onto the sites of fill and of decap taken out beside them; every cell of release 1.1 stayed in place but for nine that timing repair sized up and the legaliser moved. The changes to the layout are these.
 
@@ -307,7 +307,7 @@ The ECO copied the fan-in cones of the 84 register and clock-gate inputs whose l
 
 The Liberty views of release 1.2 are ``views/eco/whithorn_pkf_slow_1p08V_125C.lib`` and ``views/eco/whithorn_pkf_fast_1p32V_m40C.lib``, written from the ECO's database and sign-off's extraction of it (R20's try m; R21 rebuilt them byte for byte). The LEF, the boundary SDC and the pin list stay those of release 1.1, and sign-off found the rebuilt LEF byte-identical. The netlist, the SPEF and the GDS are those of the ECO's database. A chip that took release 1.1's views renews the Liberty, netlist, SPEF and GDS; its floorplan, pins and supply connections stay. The erratum and its exposure are in the interface description (Erratum of releases 1.0 and 1.1).
 
-The port arcs moved between the two releases although no port's logic changed. ``make eco-views-compare`` compares the committed views of the two releases table by table (``runs/views_1.1_to_1.2.txt``); in nanoseconds, release 1.2 less release 1.1:
+The port arcs moved between the two releases although no port's logic changed. ``make eco-views-compare``, at the tag ``release-1.2``, compares the committed views of the two releases table by table (``runs/views_1.1_to_1.2.txt``); in nanoseconds, release 1.2 less release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -342,15 +342,24 @@ The largest output change was traced: the ECO's router took the net from ``u_pix
 
 The views of release 1.2 were read back as those of release 1.1 were (below), on the ECO's database and sign-off's extraction of it (R20, try m, ``runs/r20_eco_readback.txt``): the input arcs agree exactly with the block's own timing, and the views give every clock-to-output 22 to 25 ps later than the block at the slow corner and 9 to 11 ps later at the fast one, as for release 1.1.
 
+Release 1.3
+^^^^^^^^^^^
+
+Release 1.3 has the function of release 1.2 and is laid out again by the whole flow from the corrected RTL, in release 1.1's die and with its pins: the flow places every signal pin at the rectangle of the committed LEF, and the rebuilt LEF is byte-identical to release 1.1's (R24, R26). Two faults of releases 1.0 to 1.2 that change no function are mended in it. Their reset constraints excepted every clear pin in scan shift from removal and recovery (see Test), and the flow's ECO stage extracted the typical corner, and after its clock-leaf splits every corner, at a scale other than sign-off's (``runs/r22_reset_constraints_and_typical_extraction.rst``). ``make signoff`` builds it from ``rtl/`` and signs it off. Run R26 gave SIGNOFF PASS on it; no release run or tag has followed yet.
+
+Every cell may have moved, so a chip that took release 1.2's views renews the Liberty views, the netlist, the SPEF and the GDS. Its floorplan, pins and supply connections stay. The Liberty views now give ``rst_n`` and ``axil_rst_n`` setup and hold arcs against their clocks, which come from the bypass paths to the clear pins (recovery and removal) and apply in scan test, where the tester drives the resets. In functional operation both resets stay asynchronous, and the chip needs no check on them. At the slow corner the new hold arcs are 0.514 ns for ``rst_n`` and 1.388 ns for ``axil_rst_n`` (rising data). The other arcs moved against release 1.2's by up to 1.44 ns on ``scan_en`` setup, 0.81 ns on ``s_axil_*`` setup and 0.65 ns on a clock to output at the slow corner, and by up to 0.52 ns at the fast corner (``runs/views_1.2_to_1.3.txt``). Every port meets its budget at every corner in sign-off (R26), but a chip that timed its paths to the block on release 1.2's views must time them again.
+
 Test
 ----
 
 ``test_mode`` and ``scan_en`` must be low in functional operation. In scan test ``test_mode`` is high, which bypasses both reset synchronizers so the tester drives the resets directly. Shift runs at 25 MHz on both clocks. There are 24 chains of at most 600 flops, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 22 are clocked by ``clk`` and chain 23 by ``axil_clk``.
 
+In scan test the tester may change ``rst_n`` only from 10 ns to 30 ns after a rising edge of ``clk``, and ``axil_rst_n`` in the same window after a rising edge of ``axil_clk``, that is from a quarter to three quarters of the shift period. The window counts from the mean clock arrival at the block's registers, as the scan budgets under Port budgets do, which lies 1.0 to 2.4 ns after the edge at the pin (R26, fast to slow corner). The block's ``scan_shift`` constraints time recovery and removal at every clear pin, and the data paths from both resets, against that window: in R26 the worst clear pin keeps +3.868 ns of recovery and +11.038 ns of removal.
+
 Liberty readback
 ----------------
 
-Each Liberty view was read back with the LEF (``make views-readback``) and compared with the block's own timing at the same corner, on the final netlist and sign-off's parasitics of R15, over a few arcs of every interface. Inputs are compared on their setup and hold arcs and outputs on their clock-to-output arcs, with ideal edges at the pins, no uncertainty, no derate and 10 fF loads, which is how the model writer times the block. Figures are in nanoseconds. The input arcs agree exactly. The views give every clock-to-output 22 to 25 ps later than the block at the slow corner and 9 to 11 ps later at the fast one, and their early and late figures are one arc, so a hold check at the chip against an output of the block is optimistic by up to that much. The LEF and the Liberty views name the same 257 signal pins.
+Each Liberty view was read back with the LEF (``make views-readback``) and compared with the block's own timing at the same corner, on the final database and sign-off's parasitics of R26 (``runs/r26_views_readback.txt``), over a few arcs of every interface. Inputs are compared on their setup and hold arcs and outputs on their clock-to-output arcs, with ideal edges at the pins, no uncertainty, no derate and 10 fF loads, which is how the model writer times the block. Figures are in nanoseconds. The input arcs agree exactly. The views give every clock-to-output 22 to 25 ps later than the block at the slow corner and 9 to 10 ps later at the fast one, and their early and late figures are one arc, so a hold check at the chip against an output of the block is optimistic by up to that much. The LEF and the Liberty views name the same 257 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -364,63 +373,63 @@ Each Liberty view was read back with the LEF (``make views-readback``) and compa
      - Block, fast
    * - ``s_axis_tvalid`` to ``clk``
      - setup
-     - -0.494
-     - -0.494
-     - -0.321
-     - -0.321
+     - -0.575
+     - -0.575
+     - -0.330
+     - -0.330
    * - ``s_axis_tvalid`` to ``clk``
      - hold
-     - 1.154
-     - 1.154
-     - 0.587
-     - 0.587
+     - 1.100
+     - 1.100
+     - 0.541
+     - 0.541
    * - ``clk`` to ``m_axis_tvalid``
      - clock to output
-     - 2.663
-     - 2.639
-     - 1.221
-     - 1.212
+     - 2.489
+     - 2.465
+     - 1.135
+     - 1.126
    * - ``m_peak_tready`` to ``clk``
      - setup
-     - 0.367
-     - 0.367
-     - -0.051
-     - -0.051
+     - 0.390
+     - 0.390
+     - 0.017
+     - 0.017
    * - ``m_peak_tready`` to ``clk``
      - hold
-     - 1.346
-     - 1.346
-     - 0.682
-     - 0.682
+     - 1.165
+     - 1.165
+     - 0.601
+     - 0.601
    * - ``clk`` to ``m_peak_tvalid``
      - clock to output
-     - 3.069
-     - 3.043
-     - 1.350
-     - 1.339
+     - 2.635
+     - 2.610
+     - 1.176
+     - 1.166
    * - ``s_axil_awvalid`` to ``axil_clk``
      - setup
-     - 0.349
-     - 0.349
-     - 0.026
-     - 0.026
+     - 0.848
+     - 0.848
+     - 0.198
+     - 0.198
    * - ``s_axil_awvalid`` to ``axil_clk``
      - hold
-     - 1.481
-     - 1.481
-     - 0.649
-     - 0.649
+     - 1.552
+     - 1.552
+     - 0.664
+     - 0.664
    * - ``axil_clk`` to ``s_axil_rdata[0]``
      - clock to output
-     - 3.147
-     - 3.123
-     - 1.320
-     - 1.310
+     - 2.998
+     - 2.973
+     - 1.254
+     - 1.244
 
 Enable and merge broadcast
 --------------------------
 
-The enable ``en`` and the merge-table broadcast close as plain single-cycle paths with no timing exception. The table gives their path ends and worst slacks in nanoseconds on the final database of R15, with sign-off's parasitics of each corner (``make checks``). The ``en`` register drives 186 pins through a tree of 69 buffers: 104 clock-gate enables, 77 other logic pins, four antenna diodes and one scan input. Through the 134 clock gates that it enables it clocks 7,415 flops, and with the flops that take it at a data pin and the 12 enable pins of the row-store macros it reaches 7,481 flops and 12 macro pins in one cycle. The broadcast writes all 64 table entries, 384 root bits, and its worst path at the slow corner runs through 29 cells from ``u_labeler.pixel_north_reg``.
+The enable ``en`` and the merge-table broadcast close as plain single-cycle paths with no timing exception. The table gives their path ends and worst slacks in nanoseconds on the final database of R26, with sign-off's parasitics of each corner (``make checks``). The ``en`` register drives 188 pins through a tree of 87 buffers: 104 clock-gate enables, 79 other logic pins, four antenna diodes and one scan input. Through the 134 clock gates that it enables it clocks 7,415 flops, and with the flops that take it at a data pin and the 12 enable pins of the row-store macros it reaches 7,481 flops and 12 macro pins in one cycle. The broadcast writes all 64 table entries, 384 root bits, and its worst path at the slow corner runs through 24 cells from ``u_labeler.north_west_valid_reg``.
 
 .. list-table::
    :header-rows: 1
@@ -434,16 +443,16 @@ The enable ``en`` and the merge-table broadcast close as plain single-cycle path
      - Hold, fast
    * - ``en``
      - 404
-     - +1.149
-     - +0.926
-     - +4.721
-     - +0.305
+     - +1.083
+     - +1.125
+     - +4.680
+     - +0.363
    * - Merge broadcast
      - 384
-     - +0.745
-     - +0.698
-     - +4.579
-     - +0.252
+     - +0.527
+     - +0.688
+     - +4.451
+     - +0.212
 
 Not checked
 -----------
@@ -451,6 +460,6 @@ Not checked
 - The skew between the ``clk`` and ``axil_clk`` pins is in no Liberty arc, and only the chip's own check covers it.
 - The Liberty views are compared with the block's timing only on the arcs listed above. No view is made at the typical corner.
 - Static IR drop was computed at the typical corner, at the workload's power and with the feed points above. Dynamic drop and the current density in the straps were not checked. The decap's capacitance and the droop figure are estimates.
-- DRC ran on the KLayout decks with the SRAM macros as black boxes, and density was not checked (R15).
+- DRC ran on the KLayout decks with the SRAM macros as black boxes, and density was not checked (R26).
 - Scan capture, with ``test_mode`` high and ``scan_en`` low, is not a timed mode. Only functional operation and scan shift are timed.
 - No chip-level run has read the views yet.

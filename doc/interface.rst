@@ -189,7 +189,7 @@ Where about one pixel in five is strong over a long stretch, *W* grows as fast a
 Erratum of releases 1.0 and 1.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Releases 1.0 and 1.1 can send wrong sums on a legal pixel stream and report nothing. Release 1.2 corrects this with the same ports, cycle timing, latency and LEF. Its Liberty views are new: some port arcs moved by up to 0.2 ns at the slow corner, inputs as well as outputs (integration notes, Release 1.2).
+Releases 1.0 and 1.1 can send wrong sums on a legal pixel stream and report nothing. Release 1.2 corrects this with the same ports, cycle timing, latency and LEF, and release 1.3 keeps the correction. Their Liberty views are new (integration notes, Release 1.2 and Release 1.3).
 
 The fault needs runs of one peak that alternate with runs of other peaks in one row, with a run starting on every second enabled pixel. An example is a row whose strong pixels stand in every second column and belong alternately to one large peak and to single-pixel peaks (a comb whose teeth reach down between isolated pixels). Each such pair of runs costs the record engine one cycle more than the input gives, so the backlog grows by one entry every four enabled cycles while the pattern lasts. With full-rate input a pattern of about ten pairs in one row is enough, while pixel gaps give the engine the cycles it lacks. Streams whose strong pixels form compact spots, separated by more than two columns within a row, do not show the fault.
 

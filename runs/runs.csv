@@ -66,3 +66,8 @@ R21,d4d8f4a,sign-off,0.160,,0.018,,0,1454309,"Uninterrupted clean THREADS=12 mak
 R21,d4d8f4a,eco,0.167,,0.012,0,0,,"Same run: ECO stage 60 min, try m's rounds to the picosecond, final.odb equal to try m's"
 R21,d4d8f4a,sign-off,0.167,,0.012,,0,1469938,"Same run: release 1.2 (ECO) SIGNOFF PASS with --release, 32 passed, record 17 of 17; LEF and Liberty equal to the committed views; own checks pass (24 chains, longest 446)"
 R21,227488d,sign-off,0.160,,0.018,,0,1454309,"Tag release-1.1 built by itself after R21 (70 min): layout byte-equal to R21's release 1.1, 30 passed, record 17 of 17, own checks pass; SIGNOFF FAIL on lock only (the tag lacks signoff/whithorn_pkf_eco.limits.toml)"
+R22,7a904bb,sign-off,0.360,,0.014,0,,,"Corrected RTL by the whole flow, reset exceptions ending at the synchronizers' first stages, absolute extraction factors: the die grew to 2,041.44 x 1,466.64 um (floorplan kept the frozen core only at 53%), sdc failed on the reset window's missing budget; stopped before DRC"
+R23,24a9d19,sign-off,0.265,,0.015,0,,,"Frozen core for any netlist, reset window from the mean arrival with input_pct [25, 75]: 121 of 257 pins moved (LEF differs), spare_28_low extracted in two pieces; slack, sdc, clocks pass; stopped in DRC"
+R24,da04bf7,sign-off,0.064,,0.004,0,0,1485761,"Pins from the committed LEF: LEF byte-identical to release 1.1's, 28 passed with DRC over the whole deck, failed rebuilt only (new Liberty); 4 excepted endpoints; probe shows the ECO stage's second extraction at 1/0.88 of sign-off's capacitance"
+R25,4b06aaf,sign-off,-0.081,-0.081,0.031,0,,,"ECO stage's factor set back to 1 before each extraction (rebuilt from R24's route.odb): 41 of 42 slack items, u_ram_hi.b_wdata_q[3] at -0.081 ns (stage +0.025 ns); everything else passed up to DRC, where it was stopped"
+R26,c8d3cdd,sign-off,0.035,,0.031,0,0,1485723,"ECO stage's setup repair with a 0.15 ns margin (rebuilt from R25's route.odb); views committed at 0c77145, then signoff --record: SIGNOFF PASS, 30 passed, DRC 0 over 862 rules, 4 excepted endpoints, scan_shift recovery +3.868 ns and removal +11.038 ns at the worst clear pin, clock slew 127.8 ps; own checks pass (24 chains, longest 429)"
