@@ -277,6 +277,11 @@ foreach name $skipped {
     puts "eco: left $name"
 }
 
+# new buffers and delay cells at the macros need diodes of their own
+source flow/diodes.tcl
+macro_diodes
+global_connect
+
 finish_edit
 check_antennas -report_file $reports/eco_antennas.rpt
 global_connect

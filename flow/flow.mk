@@ -94,7 +94,7 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp
 	$(call run,cts,env CORNERS="slow typical fast" $(OPENROAD) flow/cts.tcl,$@)
 
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/cts.odb
-$(FLOW_OUT)/route.stamp: STAMP_INPUTS = $(FLOW_OUT)/cts.odb flow/route.tcl flow/decap.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
+$(FLOW_OUT)/route.stamp: STAMP_INPUTS = $(FLOW_OUT)/cts.odb flow/route.tcl flow/diodes.tcl flow/decap.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
 	$(call run,route,env CORNERS="slow typical fast" $(OPENROAD) flow/route.tcl,$@)
 
@@ -104,7 +104,7 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.stamp
 # as it is apart from the net names.
 ECO_REPAIR ?= 1
 $(FLOW_OUT)/detail_route.stamp: $(FLOW_OUT)/route.odb
-$(FLOW_OUT)/detail_route.stamp: STAMP_INPUTS = $(FLOW_OUT)/route.odb flow/detail_route.tcl flow/eco.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
+$(FLOW_OUT)/detail_route.stamp: STAMP_INPUTS = $(FLOW_OUT)/route.odb flow/detail_route.tcl flow/eco.tcl flow/diodes.tcl flow/open.tcl constraints/whithorn_pkf.sdc $(FLOW_COMMON)
 # private, so that the stages before it do not inherit the setting
 $(FLOW_OUT)/detail_route.stamp: private STAMP_SETTINGS = ECO_REPAIR=$(ECO_REPAIR)
 $(FLOW_OUT)/detail_route.odb: $(FLOW_OUT)/detail_route.stamp

@@ -86,6 +86,13 @@ global_route -end_incremental
 
 # Diodes go in on the global route, so the detailed router places their
 # wires with the rest.
+source flow/diodes.tcl
+global_route -start_incremental
+macro_diodes
+global_connect
+detailed_placement
+global_route -end_incremental
+
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 global_route -start_incremental
 detailed_placement
