@@ -46,7 +46,7 @@ floorplan-check-fault: place
 # what CI runs on every landing
 test: function carry-test carry-test-fault root-merge-test root-merge-test-fault centre-reset-test centre-reset-test-fault \
     flush-case-1.1 record-engine-test-1.1 record-engine-test record-engine-proof-1.1 record-engine-proof \
-    place early floorplan-check floorplan-check-fault
+    antenna-check-fault place early floorplan-check floorplan-check-fault
 
 ci: test
 
@@ -71,7 +71,7 @@ signoff: final signoff/$(TOP).power.toml
 	signoff run $(CONFIG) --only parasitics --out $(SIGNOFF_OUT)_parasitics || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_SIGNOFF=$(SIGNOFF_OUT)_parasitics || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory checks \
+	$(MAKE) --no-print-directory -k checks \
 	    RESET_NETLISTS="$(BUILD)/synth.v $(BUILD)/final.v" \
 	    SCAN_SOURCE=$(BUILD)/final.odb \
 	    TARGETS_ODB=$(BUILD)/final.odb \

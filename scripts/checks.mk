@@ -15,9 +15,15 @@ TARGETS_SPEF_slow ?=
 TARGETS_SPEF_fast ?=
 export TARGETS_SPEF_slow TARGETS_SPEF_fast
 
+# the streamed layout and its DEF for the antenna check
+PYTHON_EXE ?= python3
+ANTENNA_GDS ?= $(CHECKS_DESIGN)/final.gds
+ANTENNA_DEF ?= $(CHECKS_DESIGN)/final.def
+
 OPENROAD_LOG_FILTER := awk '/^Targets at/ { shown = 1 } shown || /^TARGETS FAIL|^Error|^fault /'
 
 .PHONY: checks checks-fault reset-check reset-check-fault scan-check scan-check-fault targets-report targets-report-fault \
+    antenna-check antenna-check-fault \
     carry-test carry-test-fault root-merge-test root-merge-test-fault centre-reset-test centre-reset-test-fault \
     base-report rel11-rtl flush-case-1.1 flush-case-1.1-long flush-case record-engine-test-1.1 record-engine-test record-engine-proof-1.1 record-engine-proof
 
@@ -26,9 +32,9 @@ BASE_ODB ?= $(CHECKS_DESIGN)/final.odb
 # the typical corner's extraction for the net capacitance; empty for the placement estimate
 BASE_SPEF ?=
 
-checks: reset-check scan-check targets-report
+checks: reset-check scan-check targets-report antenna-check
 
-checks-fault: reset-check-fault scan-check-fault targets-report-fault
+checks-fault: reset-check-fault scan-check-fault targets-report-fault antenna-check-fault
 
 reset-check:
 	scripts/reset_sim.sh rtl
@@ -60,6 +66,10 @@ base-report:
 
 scan-check:
 	scripts/scan_shift.sh $(SCAN_SOURCE) $(SCAN_REPORT)
+
+# the kit's antenna deck with a driver counted only from the metal that joins it
+antenna-check:
+	scripts/antenna_check.sh $(ANTENNA_GDS) whithorn_pkf $(CHECKS_OUT)/antenna $(ANTENNA_DEF)
 
 # each corner in a session of its own, both run before the verdict
 targets-report:
@@ -110,6 +120,26 @@ scan-check-fault:
 	cat $(CHECKS_OUT)/scan/fault.txt; \
 	test $$status -ne 0 && grep -q '^SCAN CHECK FAIL chain' $(CHECKS_OUT)/scan/fault.txt \
 	    && echo "the scan check finds the planted fault"
+
+# An inverter whose input reaches a long Metal3 wire must fail on Metal3,
+# also with a diode that only Metal4 joins, and pass once a diode cell
+# joins that input on Metal2.
+ANTENNA_FAULT := $(CHECKS_OUT)/antenna/fault
+
+antenna-check-fault:
+	@mkdir -p $(ANTENNA_FAULT)
+	@$(PYTHON_EXE) scripts/antenna_fault.py $(ANTENNA_FAULT)/fault.gds
+	@scripts/antenna_check.sh $(ANTENNA_FAULT)/fault.gds fault_no_diode $(ANTENNA_FAULT)/no_diode; status=$$?; \
+	test $$status -ne 0 && grep -q '^ANTENNA FAIL: [0-9]* items' $(ANTENNA_FAULT)/no_diode/antenna_check.txt \
+	    && awk '$$1 == "FAIL" && $$2 == "Ant.b_Metal3" && $$4 > 220 { found = 1 } END { exit !found }' \
+	        $(ANTENNA_FAULT)/no_diode/antenna_check.txt \
+	    && echo "the antenna check finds the Metal3 wire on the inverter input"
+	@scripts/antenna_check.sh $(ANTENNA_FAULT)/fault.gds fault_diode_above $(ANTENNA_FAULT)/diode_above; status=$$?; \
+	test $$status -ne 0 && awk '$$1 == "FAIL" && $$2 == "Ant.b_Metal3" && $$4 > 220 { found = 1 } END { exit !found }' \
+	        $(ANTENNA_FAULT)/diode_above/antenna_check.txt \
+	    && echo "the antenna check finds the Metal3 wire whose diode only Metal4 joins"
+	@scripts/antenna_check.sh $(ANTENNA_FAULT)/fault.gds fault_diode $(ANTENNA_FAULT)/diode \
+	    && echo "the antenna check passes the same wire with the diode cell joined on Metal2"
 
 # Three cases, each in a session of its own: exceptions on both paths, cut
 # pins with the broadcast taken out of setup, and the enable register cut
