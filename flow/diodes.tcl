@@ -2,8 +2,10 @@
 # sg13g2_antennanp of its own. The router's antenna model sees neither the
 # macros' own wires and gates nor which metal joins a driver to a gate, and
 # on the GDS a driver protects a gate only from the metal that joins them.
-# A target keeps a diode already on its net within reach, so the procedure
-# can run again after any edit.
+# A tie cell's output diffusion (0.30 or 0.39 um2) protects the gate as a
+# diode does, so a tied input within reach of its tie needs none. A target
+# keeps a diode already on its net within reach, so the procedure can run
+# again after any edit.
 proc macro_diodes {} {
     global halo
     set block [ord::get_db_block]
@@ -36,6 +38,7 @@ proc macro_diodes {} {
         }
     }
 
+    set protection {sg13g2_antennanp sg13g2_tielo sg13g2_tiehi}
     set used {}
     set added 0
     set index 0
@@ -45,7 +48,7 @@ proc macro_diodes {} {
         set found 0
         foreach other [$net getITerms] {
             set diode [$other getInst]
-            if {[[$diode getMaster] getName] ne "sg13g2_antennanp" || [dict exists $used [$diode getName]]} continue
+            if {[[$diode getMaster] getName] ni $protection || [dict exists $used [$diode getName]]} continue
             lassign [$diode getLocation] diode_x diode_y
             if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
                 dict set used [$diode getName] 1
@@ -66,6 +69,6 @@ proc macro_diodes {} {
         dict set used $name 1
         incr added
     }
-    puts "diodes: [llength $targets] macro pins and driven gates, $added diodes added"
+    puts "diodes: [llength $targets] macro inputs and driven gates, [expr {[llength $targets] - $added}] protected already, $added diodes added"
     return $added
 }
