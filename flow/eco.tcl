@@ -285,19 +285,19 @@ global_connect
 finish_edit
 
 # Routing the changed nets can take back what setup repair gained (R28:
-# +0.177 ns repaired, -0.187 ns routed), so while the slow corner holds
-# less than half the margin, repair runs once more on a new extraction.
+# +0.177 ns repaired, -0.187 ns routed, R29: +0.150 and -0.204), and the
+# wires to new diodes load their nets after slew repair (R29: one macro
+# address pin at its slew limit), so repair runs once more on a new
+# extraction.
 extract_corners
-set routed_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts [format "eco: %.3f ns setup slack once routed" $routed_slack]
-if {$routed_slack < 0.075} {
-    begin_edit
-    repair_timing -setup -setup_margin 0.15 -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
-    macro_diodes
-    global_connect
-    finish_edit
-}
+puts [format "eco: %.3f ns setup slack once routed" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+begin_edit
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin 0.15 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+macro_diodes
+global_connect
+finish_edit
 
 check_antennas -report_file $reports/eco_antennas.rpt
 global_connect
