@@ -285,16 +285,28 @@ global_connect
 finish_edit
 
 # Routing the changed nets can take back what setup repair gained (R28:
-# +0.177 ns repaired, -0.187 ns routed, R29: +0.150 and -0.204), and the
-# wires to new diodes load their nets after slew repair (R29: one macro
-# address pin at its slew limit), so repair runs once more on a new
-# extraction.
+# +0.177 ns repaired, -0.187 ns routed), so while the slow corner holds
+# less than half the margin, repair runs once more on a new extraction.
 extract_corners
-puts [format "eco: %.3f ns setup slack once routed" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+set routed_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "eco: %.3f ns setup slack once routed" $routed_slack]
+if {$routed_slack < 0.075} {
+    begin_edit
+    repair_timing -setup -setup_margin 0.15 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    macro_diodes
+    global_connect
+    finish_edit
+}
+
+# Wires to the last diodes and buffers can leave a pin just over its slew or
+# capacitance limit (R29: u_ram5's A_ADDR[7] at 0.5998 ns against 0.5952,
+# u_ram_lo's A_DOUT[23] at 68.6 fF against 64), so the nets near a limit
+# are repaired alone on a new extraction. A full second round with slew
+# repair lost 0.4 ns of setup once routed (R30).
+extract_corners
 begin_edit
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -setup_margin 0.15 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_design -slew_margin 5 -cap_margin 5
 macro_diodes
 global_connect
 finish_edit
