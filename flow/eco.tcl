@@ -299,18 +299,6 @@ if {$routed_slack < 0.075} {
     finish_edit
 }
 
-# Wires to the last diodes and buffers can leave a pin just over its slew or
-# capacitance limit (R29: u_ram5's A_ADDR[7] at 0.5998 ns against 0.5952,
-# u_ram_lo's A_DOUT[23] at 68.6 fF against 64), so the nets near a limit
-# are repaired alone on a new extraction. A full second round with slew
-# repair lost 0.4 ns of setup once routed (R30).
-extract_corners
-begin_edit
-repair_design -slew_margin 5 -cap_margin 5
-macro_diodes
-global_connect
-finish_edit
-
 check_antennas -report_file $reports/eco_antennas.rpt
 global_connect
 check_supplies
