@@ -381,6 +381,15 @@ The spares are placed after global placement, before the scan chains are stitche
 
 The spare flops are not marked, because the tree builder stops on a flop that it may not touch. Their clock pins are on ``clk`` from the start, so the tree builder makes them sinks of the ungated tree, balanced with the other registers, and a change never adds a load to a leaf that is already at its fanout limit. Their data inputs are tied low and their clears tied high through the cluster's ties. The chains are stitched through them by location like every other flop, so their scan connection is in place and the scan check shifts through them. A change that uses a spare flop reconnects its data input and output, and moves its clear from the tie to the nearest leaf of the core reset tree. The 140 clocked spare flops draw 0.84 mW (6.0 uW each) in their own clock pins at the typical corner, by sign-off's power analysis of R15, and their leaf wires and the clock buffers that drive them draw more, which was not separated (the tree of R15 has 47 buffers more than R12's).
 
+Antenna protection
+^^^^^^^^^^^^^^^^^^
+
+The router's antenna check and sign-off judge a net by the antenna figures in the LEF of its cells and macros. They see neither the wires and gates inside the SRAM macros nor the order in which the metal layers join a gate to its driver. On the wafer a driver's or diode's diffusion protects a gate only once the metal that joins them is etched, so a macro input whose net reaches its driver only on Metal4 carries all of its Metal2 and Metal3 on the macro's gate, on top of the macro's own wire (up to 82 of the limit of 200 on an address pin). A clean build of b444cf8 (R27) had one such net, the one into ``u_row_store.u_ram2.u_macro/B_ADDR[7]``, at 262.9 on Metal3.
+
+Every macro input, and every gate that a macro output drives, therefore has protection of its own within 100 um. A tied input is protected by its tie cell, because the tie's output diffusion (0.30 um\ :sup:`2` in ``sg13g2_tielo``, 0.39 um\ :sup:`2` in ``sg13g2_tiehi``) counts as a diode, and each tied pin has a tie of its own. Every other input, and each gate on a macro output net, gets an ``sg13g2_antennanp`` (2.0 um\ :sup:`2` of diffusion, 1.1 fF). The route stage places them after its timing repair and before the router's own antenna repair, an input's diode just outside the halo below its pin and a load's diode beside the load. The ECO stage adds one wherever its buffers or delay cells leave a macro pin or a driven gate without protection. R29 placed 799 diodes in the route stage and 141 in the ECO stage. On its final database 1,184 of the 1,696 macro inputs have a tie as their nearest protection and 512 a diode, at a median of 56.5 um from the pin and 138.3 um at most, because the rows outside the halos are crowded with the ties themselves.
+
+``make antenna-check`` runs the kit's antenna deck on the final GDS with a stricter count. A layer's metal counts toward a gate unless the metal up to that layer already joins the gate to a diffusion of more than 0.16 um\ :sup:`2`, and every gate is held to the limit of 200 without the higher limit that the kit allows with a diode. Metal ratios from 200 up to 220 are accepted and listed. A higher ratio, and any item of another antenna rule, fails. The deck's own count takes a gate as protected when any diffusion is on its net, and reports nothing on a wire whose diode only a higher metal joins (``make antenna-check-fault``).
+
 Clocking
 --------
 
@@ -550,4 +559,4 @@ The proofs do not cover the sums formed from the operands, emission reads agains
 RTL freeze
 ----------
 
-The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. The one change since, the record engine's correction of the flush-queue erratum (R16), was first laid out as an ECO on release 1.1's database (release 1.2, with the change kept as ``eco/rtl.patch``) and is now part of ``rtl/``, from which the whole flow builds release 1.3 (R25). The die derived under Sizes is the die-area goal, which the locked limits (``signoff/whithorn_pkf.limits.toml``) hold on ``die_area_um2``.
+The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. The one change since, the record engine's correction of the flush-queue erratum (R16), was first laid out as an ECO on release 1.1's database (release 1.2, with the change kept as ``eco/rtl.patch``) and is now part of ``rtl/``, from which the whole flow builds release 1.3 (R29). The die derived under Sizes is the die-area goal, which the locked limits (``signoff/whithorn_pkf.limits.toml``) hold on ``die_area_um2``.

@@ -71,3 +71,8 @@ R23,24a9d19,sign-off,0.265,,0.015,0,,,"Frozen core for any netlist, reset window
 R24,da04bf7,sign-off,0.064,,0.004,0,0,1485761,"Pins from the committed LEF: LEF byte-identical to release 1.1's, 28 passed with DRC over the whole deck, failed rebuilt only (new Liberty); 4 excepted endpoints; probe shows the ECO stage's second extraction at 1/0.88 of sign-off's capacitance"
 R25,4b06aaf,sign-off,-0.081,-0.081,0.031,0,,,"ECO stage's factor set back to 1 before each extraction (rebuilt from R24's route.odb): 41 of 42 slack items, u_ram_hi.b_wdata_q[3] at -0.081 ns (stage +0.025 ns); everything else passed up to DRC, where it was stopped"
 R26,c8d3cdd,sign-off,0.035,,0.031,0,0,1485723,"ECO stage's setup repair with a 0.15 ns margin (rebuilt from R25's route.odb); views committed at 0c77145, then signoff --record: SIGNOFF PASS, 30 passed, DRC 0 over 862 rules, 4 excepted endpoints, scan_shift recovery +3.868 ns and removal +11.038 ns at the worst clear pin, clock slew 127.8 ps; own checks pass (24 chains, longest 429)"
+R27,b444cf8,final,0.035,,0.031,0,,,"Clean build of b444cf8 (THREADS=12, 1 h 40 min): final report equals R26's; strict antenna deck (make antenna-check): FAIL, one gate of u_row_store.u_ram2.u_macro/B_ADDR[7] (net17348) at 262.88 on Metal3, driver joined only by a Metal4 jumper"
+R28,eea78e3,sign-off,-0.187,-1.025,0.016,0,,,"A diode beside every macro input and driven gate (1,952 in the route stage, 131 in the ECO stage, from R27's cts.odb): strict antenna check PASS, 0 items; sign-off slack failed, 10 of 20,225 endpoints, u_record_engine.use_previous_first_reg to carry_low_reg; the ECO's repair ended at +0.177 ns before routing its edits"
+R29,47f8e17,sign-off,0.128,,0.031,0,0,1490713,"Tied inputs protected by their own tie cells (799 diodes in the route stage, 71 and 70 in the ECO's two rounds), second ECO round after -0.204 ns once routed: strict antenna check PASS, 0 items; views committed at 03feedc, then signoff with both misses pending: SIGNOFF OPEN, 30 passed, electrical open (u_ram5 A_ADDR[7] slew 0.5998 ns against 0.5952, u_ram_lo A_DOUT[23] 68.57 fF against 64), DRC 0 over 862 rules, LVS 11 of 11, 141.55 mW; own checks pass"
+R30,f7d98f3,final,-0.280,-1.288,0.031,0,,,"Second ECO round always, with repair_design first (from R29's route.odb): the round ended at +0.145 ns, the final report read -0.280 ns and a new slew miss at u_ram_lo B_DIN[24]; abandoned"
+R31,def0937,detail_route,,,,0,,,"R29's two ECO rounds repeated exactly, then repair_design with 5% margins alone on a third extraction: stopped with RSZ-0074 (no global route tree for net _101596_); flow back to R29's stage at 055c301"

@@ -91,7 +91,7 @@ def main():
     print(f"{len(rows)} tables compared, {sum(1 for row in rows if row[0] > 0)} differ")
     print(f"{'pin':18} {'related':10} {'timing type':14} {'table':16} {'largest':>8} {'mean':>8}")
     for _, largest, mean, (pin, related, kind, table) in rows[:count]:
-        print(f"{pin:18} {related:10} {kind:14} {table:16} {largest:+8.3f} {mean:+8.3f}")
+        print(f"{pin:18} {related or '-':10} {kind:14} {table:16} {largest:+8.3f} {mean:+8.3f}")
 
 
 if __name__ == "__main__":
