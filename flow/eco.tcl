@@ -24,8 +24,14 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
 # and scales that one relative to it, so the factor goes back to 1 first.
 # Without that, the second extraction of R24's stage read every corner at
 # 1/0.88 of sign-off's capacitance.
+# The placement estimate goes in first and the extraction replaces it on
+# every routed net, so that repair estimates the nets it changes on Steiner
+# trees. With the incremental router's routes as the estimate, repair read
+# nets whose pins an edit had moved without their wire (EST-0026), and
+# repair_design stopped on one such net (RSZ-0074, R31).
 proc extract_corners {} {
     global out
+    estimate_parasitics -placement
     adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
     write_corner_extractions $::env(CORNERS) $out/eco
     foreach at $::env(CORNERS) {
@@ -298,6 +304,51 @@ if {$routed_slack < 0.075} {
     global_connect
     finish_edit
 }
+
+# Slew and capacitance come last. The hold cells, the diodes and the second
+# round add load after the first repair_design (R29 ended 0.0046 ns of
+# slew and 4.6 fF over two SRAM pins' limits), so repair runs again on the
+# extraction of the routed result, with the diodes that its buffers need,
+# until it finds nothing more to repair.
+proc cells_changed {} {
+    global masters block
+    set count 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            incr count
+        } else {
+            incr kept
+            if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+                incr count
+            }
+        }
+    }
+    return [expr {$count + [dict size $masters] - $kept}]
+}
+set electrical_rounds 4
+for {set round 1} {1} {incr round} {
+    extract_corners
+    begin_edit
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    macro_diodes
+    set changed [cells_changed]
+    puts "eco: electrical round $round, $changed cells added, removed or resized"
+    if {!$changed} {
+        global_route -end_incremental
+        break
+    }
+    global_connect
+    finish_edit
+    if {$round == $electrical_rounds} {
+        extract_corners
+        puts "eco: electrical repair still changing cells after $round rounds"
+        break
+    }
+}
+puts "eco: pins over their slew or capacitance limit on the final extraction:"
+report_check_types -max_slew -max_capacitance -violators
 
 check_antennas -report_file $reports/eco_antennas.rpt
 global_connect
