@@ -72,7 +72,7 @@ proc begin_edit {} {
 }
 
 proc finish_edit {} {
-    global before masters block route_arguments reports
+    global before masters block route_arguments reports out
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
@@ -101,7 +101,17 @@ proc finish_edit {} {
         detailed_route {*}$route_arguments -output_drc $reports/eco_drc.rpt
         incr rounds
     }
+
+    # The database is written here, after routing: an extraction drops the
+    # router's min-area patches from every wire, and the stage ends on one.
+    # R32 wrote it after the closing extraction, and sign-off's routing
+    # check found 16,550 Metal2 min-area faults.
+    global_connect
+    check_supplies
+    write_db $out/eco.odb
+    set ::eco_written 1
 }
+set eco_written 0
 
 begin_edit
 
@@ -350,9 +360,10 @@ for {set round 1} {1} {incr round} {
 puts "eco: pins over their slew or capacitance limit on the final extraction:"
 report_check_types -max_slew -max_capacitance -violators
 
+# checks of the database as the last routing wrote it; nothing has changed
+# it since
 check_antennas -report_file $reports/eco_antennas.rpt
-global_connect
-check_supplies
 check_placement -verbose
-
-write_db $out/eco.odb
+if {!$eco_written} {
+    error "eco: the stage routed nothing and wrote no database"
+}
