@@ -176,17 +176,17 @@ The plan was reviewed before design work against the requirements alone. Concret
      - The stored operand feeds the first record adder stage, the block's most repaired setup path, and the plan widened its AND-OR from three terms to five. The new registers are 128 direct flop-to-flop paths, which with clock gates of their own would launch and capture on different gated clocks.
      - Medium
      - The older sum registers share the clock gates of the last flush's sum registers, which have the same enables, and hang on the same leaves.
-     - Sign-off timing of the ECO at every corner, compared with R15 in the ECO's run record (release 1.2), and of release 1.3 (R29).
+     - Sign-off timing of the ECO at every corner, compared with R15 in the ECO's run record (release 1.2), and of release 1.3 (R33).
    * - DR-34
      - The fix needs 132 flops and several hundred gates in the record channel, against two spare flops in each of 70 clusters, so it cannot be made in metal.
      - Medium
      - A base-layer ECO on release 1.1's database: the changed registers' cones are copied in, dead gates removed, new cells placed on the final stage's fill, clock, reset and scan connected, routed and repaired, with outline, pins and LEF kept (release 1.2). Release 1.3 builds the corrected RTL with the whole flow in the same outline.
-     - The ECO's sign-off configuration with its ``[frozen]`` table, the scan shift and reset checks on the ECO's netlist and database (release 1.2), and sign-off of release 1.3 (R29).
+     - The ECO's sign-off configuration with its ``[frozen]`` table, the scan shift and reset checks on the ECO's netlist and database (release 1.2), and sign-off of release 1.3 (R33).
    * - DR-35
      - The plan did not give the reset and scan of the new flops.
      - Low
      - Every new flop takes the core reset through its clear pin, as the record engine's others do, and joins a ``clk`` chain.
-     - The four-state reset check on the patched RTL, the resynthesized and the final netlist, and the scan shift check on the ECO's database (release 1.2) and on release 1.3's (R29).
+     - The four-state reset check on the patched RTL, the resynthesized and the final netlist, and the scan shift check on the ECO's database (release 1.2) and on release 1.3's (R33).
    * - DR-36
      - The specification, the interface description and this table still described the wait and a queue that never overflows.
      - Low

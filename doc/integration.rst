@@ -104,15 +104,15 @@ Clocks
    * - Pin
      - Frequency
      - Source
-     - Insertion delay inside the block (slow corner, R29)
+     - Insertion delay inside the block (slow corner, R33)
    * - ``clk``
      - 137.5 MHz
      - The chip's core clock
-     - Registers 2.069 to 2.768 ns, SRAM macro pins 1.635 to 1.910 ns
+     - Registers 2.072 to 2.778 ns, SRAM macro pins 1.637 to 1.935 ns
    * - ``axil_clk``
      - 68.75 MHz
      - ``clk`` divided by two outside the block
-     - Registers 2.533 to 2.573 ns
+     - Registers 2.536 to 2.570 ns
 
 ``axil_clk`` must be divided synchronously from ``clk`` outside the block, with its rising edges aligned to every second rising edge of ``clk`` at the block's pins. The two clocks are timed together inside the block and data crosses between them without synchronizers, so the chip must hold this alignment. The block's ``axil_clk`` tree is built to the insertion delay of its ``clk`` tree, so the skew at the pins is also the skew seen between the crossing registers. In scan shift both clocks run at 25 MHz.
 
@@ -186,12 +186,12 @@ The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps, 4
 
 The chip must cross the straps with its own TopMetal2 grid and connect at every crossing of the same net. The IR-drop figure assumes horizontal TopMetal2 straps, one pair every 150 um from the die's lower edge, with ``VDD`` centred at y = 37.5 um and ``VSS`` at y = 112.5 um within each pitch. That gives 259 feed points, 133 for ``VDD`` and 126 for ``VSS``, which ``scripts/power_sources.tcl`` writes from the power grid into ``signoff/whithorn_pkf.power.toml``. A chip grid with another pitch or offset needs new feed points and a new IR-drop run.
 
-The specified static drop is 3% per rail from the chip's supply to the block's cells, and the drops of the two grids add. The block's grid is designed for about 1.5% from the crossings, which leaves about 1.5% for the concentrator's own grid up to the crossings. With the feed points above, the block's drop was 0.37% (4.40 mV) on ``VDD`` and 0.26% (3.18 mV) on ``VSS`` at 141.5 mW, the power of the gate-level workload at the typical corner (R29). The worst ``VDD`` point lies at the west edge, at (18.5, 960.1) um.
+The specified static drop is 3% per rail from the chip's supply to the block's cells, and the drops of the two grids add. The block's grid is designed for about 1.5% from the crossings, which leaves about 1.5% for the concentrator's own grid up to the crossings. With the feed points above, the block's drop was 0.37% (4.40 mV) on ``VDD`` and 0.26% (3.18 mV) on ``VSS`` at 141.5 mW, the power of the gate-level workload at the typical corner (R33). The worst ``VDD`` point lies at the west edge, at (24.7, 959.6) um.
 
 Decap and spare cells
 ---------------------
 
-From release 1.1 the base layers carry decoupling capacitance and spare cells. Both are described in the specification (Decoupling capacitance, Spare cells). The figures below are those of release 1.1 (run R15). On R29's database ``make base-report`` counts 53,131 decap cells in 595,292 um\ :sup:`2` (20.6% of the core, about 1.63 nF scaled by area from R15's estimate), 1,400 spare cells in the same 70 clusters with every row point within 247.9 um of a cluster, and 158.5 pF on the clock nets.
+From release 1.1 the base layers carry decoupling capacitance and spare cells. Both are described in the specification (Decoupling capacitance, Spare cells). The figures below are those of release 1.1 (run R15). On R33's database ``make base-report`` counts 53,182 decap cells in 595,902 um\ :sup:`2` (20.6% of the core, about 1.63 nF scaled by area from R15's estimate), 1,400 spare cells in the same 70 clusters with every row point within 247.9 um of a cluster, and 158.4 pF on the clock nets.
 
 The block holds 55,925 decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) of about 1.73 nF, 11.3 times the capacitance of its clock nets, in 21.9% of the core. About a third of it stands beside the clock tree's drivers and in the densest logic, placed before detailed routing, and the rest fills the gaps left after the last repair. Their leakage is about 38.5 uW at the typical corner, and they are in the netlist for LVS. The decap is an estimate from the kit's typical transistor model, and the droop that it allows at a clock edge (about 8% by charge sharing, the decap alone) is an estimate too. The chip's own decap and package are not part of it, and no dynamic drop was analysed.
 
@@ -347,21 +347,21 @@ The views of release 1.2 were read back as those of release 1.1 were (below), on
 Release 1.3
 ^^^^^^^^^^^
 
-Release 1.3 has the function of release 1.2 and is laid out again by the whole flow from the corrected RTL, in release 1.1's die and with its pins: the flow places every signal pin at the rectangle of the committed LEF, and the rebuilt LEF is byte-identical to release 1.1's (R24, R26, R29). Two faults of releases 1.0 to 1.2 that change no function are mended in it. Their reset constraints excepted every clear pin in scan shift from removal and recovery (see Test), and the flow's ECO stage extracted the typical corner, and after its clock-leaf splits every corner, at a scale other than sign-off's (``runs/r22_reset_constraints_and_typical_extraction.rst``). ``make signoff`` builds it from ``rtl/`` and signs it off. Run R26 gave SIGNOFF PASS on it. Every SRAM input and every gate driven by an SRAM output has since been given antenna protection of its own (specification, Antenna protection), because a stricter count of the kit's antenna deck found one SRAM address input over the limit on R26's layout. Run R29 lays that out and passes the stricter count, but it is not signed off: one SRAM address pin is 4.6 ps over its slew limit and one SRAM output 4.6 fF over its capacitance limit at the slow corner (``runs/r27_macro_antenna_diodes.rst``). No release run or tag has followed yet.
+Release 1.3 has the function of release 1.2 and is laid out again by the whole flow from the corrected RTL, in release 1.1's die and with its pins: the flow places every signal pin at the rectangle of the committed LEF, and the rebuilt LEF is byte-identical to release 1.1's (R24, R26, R29, R33). Two faults of releases 1.0 to 1.2 that change no function are mended in it. Their reset constraints excepted every clear pin in scan shift from removal and recovery (see Test), and the flow's ECO stage extracted the typical corner, and after its clock-leaf splits every corner, at a scale other than sign-off's (``runs/r22_reset_constraints_and_typical_extraction.rst``). ``make signoff`` builds it from ``rtl/`` and signs it off. Every SRAM input and every gate driven by an SRAM output has antenna protection of its own, and ``make antenna-check`` counts the kit's antenna rules on the GDS with a driver or diode protecting a gate only from the metal that joins them (specification, Antenna protection). Run R33 lays it out, and ``make signoff`` at ba889e3 gives SIGNOFF PASS on it with the own checks passing, the stricter antenna count among them (``runs/r32_slew_and_capacitance_after_diodes.rst``). No release run or tag has followed yet.
 
-Every cell may have moved, so a chip that took release 1.2's views renews the Liberty views, the netlist, the SPEF and the GDS. Its floorplan, pins and supply connections stay. The Liberty views now give ``rst_n`` and ``axil_rst_n`` setup and hold arcs against their clocks, which come from the bypass paths to the clear pins (recovery and removal) and apply in scan test, where the tester drives the resets. In functional operation both resets stay asynchronous, and the chip needs no check on them. At the slow corner the new hold arcs are 0.541 ns for ``rst_n`` and 1.388 ns for ``axil_rst_n`` (rising data, R29). The other arcs moved against release 1.2's by up to 1.40 ns on ``scan_en`` setup, 0.80 ns on ``s_axil_*`` setup and 0.65 ns on a clock to output at the slow corner, and by up to 0.51 ns at the fast corner (``runs/views_1.2_to_1.3.txt``, R29). Every port meets its budget at every corner in sign-off (R29), but a chip that timed its paths to the block on release 1.2's views must time them again.
+Every cell may have moved, so a chip that took release 1.2's views renews the Liberty views, the netlist, the SPEF and the GDS. Its floorplan, pins and supply connections stay. The Liberty views now give ``rst_n`` and ``axil_rst_n`` setup and hold arcs against their clocks, which come from the bypass paths to the clear pins (recovery and removal) and apply in scan test, where the tester drives the resets. In functional operation both resets stay asynchronous, and the chip needs no check on them. At the slow corner the new hold arcs are 0.516 ns for ``rst_n`` and 1.389 ns for ``axil_rst_n`` (rising data, R33). The other arcs moved against release 1.2's by up to 1.46 ns on ``scan_en`` setup, 0.83 ns on ``s_axil_*`` setup and 0.63 ns on a clock to output at the slow corner, and by up to 0.53 ns at the fast corner (``runs/views_1.2_to_1.3.txt``, R33). Every port meets its budget at every corner in sign-off (R33), but a chip that timed its paths to the block on release 1.2's views must time them again.
 
 Test
 ----
 
 ``test_mode`` and ``scan_en`` must be low in functional operation. In scan test ``test_mode`` is high, which bypasses both reset synchronizers so the tester drives the resets directly. Shift runs at 25 MHz on both clocks. There are 24 chains of at most 600 flops, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 22 are clocked by ``clk`` and chain 23 by ``axil_clk``.
 
-In scan test the tester may change ``rst_n`` only from 10 ns to 30 ns after a rising edge of ``clk``, and ``axil_rst_n`` in the same window after a rising edge of ``axil_clk``, that is from a quarter to three quarters of the shift period. The window counts from the mean clock arrival at the block's registers, as the scan budgets under Port budgets do, which lies 1.0 to 2.3 ns after the edge at the pin (R29, fast to slow corner). The block's ``scan_shift`` constraints time recovery and removal at every clear pin, and the data paths from both resets, against that window: in R29 the worst clear pin keeps +3.963 ns of recovery and +11.012 ns of removal.
+In scan test the tester may change ``rst_n`` only from 10 ns to 30 ns after a rising edge of ``clk``, and ``axil_rst_n`` in the same window after a rising edge of ``axil_clk``, that is from a quarter to three quarters of the shift period. The window counts from the mean clock arrival at the block's registers, as the scan budgets under Port budgets do, which lies 1.0 to 2.3 ns after the edge at the pin (R33, fast to slow corner). The block's ``scan_shift`` constraints time recovery and removal at every clear pin, and the data paths from both resets, against that window: in R33 the worst clear pin keeps +3.949 ns of recovery and +11.036 ns of removal.
 
 Liberty readback
 ----------------
 
-Each Liberty view was read back with the LEF (``make views-readback``) and compared with the block's own timing at the same corner, on the final database and sign-off's parasitics of R29 (``runs/r29_views_readback.txt``), over a few arcs of every interface. Inputs are compared on their setup and hold arcs and outputs on their clock-to-output arcs, with ideal edges at the pins, no uncertainty, no derate and 10 fF loads, which is how the model writer times the block. Figures are in nanoseconds. The input arcs agree exactly. The views give every clock-to-output 22 to 25 ps later than the block at the slow corner and 9 to 10 ps later at the fast one, and their early and late figures are one arc, so a hold check at the chip against an output of the block is optimistic by up to that much. The LEF and the Liberty views name the same 257 signal pins.
+Each Liberty view was read back with the LEF (``make views-readback``) and compared with the block's own timing at the same corner, on the final database and sign-off's parasitics of R33 (``runs/r33_views_readback.txt``), over a few arcs of every interface. Inputs are compared on their setup and hold arcs and outputs on their clock-to-output arcs, with ideal edges at the pins, no uncertainty, no derate and 10 fF loads, which is how the model writer times the block. Figures are in nanoseconds. The input arcs agree exactly. The views give every clock-to-output 22 to 25 ps later than the block at the slow corner and 9 to 11 ps later at the fast one, and their early and late figures are one arc, so a hold check at the chip against an output of the block is optimistic by up to that much. The LEF and the Liberty views name the same 257 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +431,7 @@ Each Liberty view was read back with the LEF (``make views-readback``) and compa
 Enable and merge broadcast
 --------------------------
 
-The enable ``en`` and the merge-table broadcast close as plain single-cycle paths with no timing exception. The table gives their path ends and worst slacks in nanoseconds on the final database of R29, with sign-off's parasitics of each corner (``make checks``). The ``en`` register drives 188 pins through a tree of 87 buffers: 104 clock-gate enables, 79 other logic pins, four antenna diodes and one scan input. Through the 134 clock gates that it enables it clocks 7,415 flops, and with the flops that take it at a data pin and the 12 enable pins of the row-store macros it reaches 7,481 flops and 12 macro pins in one cycle. The broadcast writes all 64 table entries, 384 root bits, and its worst path at the slow corner runs through 24 cells from ``u_labeler.north_west_valid_reg``.
+The enable ``en`` and the merge-table broadcast close as plain single-cycle paths with no timing exception. The table gives their path ends and worst slacks in nanoseconds on the final database of R33, with sign-off's parasitics of each corner (``make checks``). The ``en`` register drives 188 pins through a tree of 87 buffers: 104 clock-gate enables, 79 other logic pins, four antenna diodes and one scan input. Through the 134 clock gates that it enables it clocks 7,415 flops, and with the flops that take it at a data pin and the 12 enable pins of the row-store macros it reaches 7,481 flops and 12 macro pins in one cycle. The broadcast writes all 64 table entries, 384 root bits, and its worst path at the slow corner runs through 24 cells from ``u_labeler.north_west_valid_reg``.
 
 .. list-table::
    :header-rows: 1
@@ -445,15 +445,15 @@ The enable ``en`` and the merge-table broadcast close as plain single-cycle path
      - Hold, fast
    * - ``en``
      - 404
-     - +1.091
-     - +1.126
-     - +4.686
-     - +0.361
+     - +1.088
+     - +1.112
+     - +4.685
+     - +0.358
    * - Merge broadcast
      - 384
-     - +0.521
-     - +0.677
-     - +4.449
+     - +0.512
+     - +0.678
+     - +4.446
      - +0.208
 
 Not checked
@@ -462,7 +462,7 @@ Not checked
 - The skew between the ``clk`` and ``axil_clk`` pins is in no Liberty arc, and only the chip's own check covers it.
 - The Liberty views are compared with the block's timing only on the arcs listed above. No view is made at the typical corner.
 - Static IR drop was computed at the typical corner, at the workload's power and with the feed points above. Dynamic drop and the current density in the straps were not checked. The decap's capacitance and the droop figure are estimates.
-- DRC ran on the KLayout decks with the SRAM macros as black boxes, and density was not checked (R29).
+- DRC ran on the KLayout decks with the SRAM macros as black boxes, and density was not checked (R33).
 - Scan capture, with ``test_mode`` high and ``scan_en`` low, is not a timed mode. Only functional operation and scan shift are timed.
 - No chip-level run has read the views yet.
 - The LEF carries no antenna figures, and no chip wire into the block was checked against the antenna rules.

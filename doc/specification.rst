@@ -384,9 +384,13 @@ The spare flops are not marked, because the tree builder stops on a flop that it
 Antenna protection
 ^^^^^^^^^^^^^^^^^^
 
-The router's antenna check and sign-off judge a net by the antenna figures in the LEF of its cells and macros. They see neither the wires and gates inside the SRAM macros nor the order in which the metal layers join a gate to its driver. On the wafer a driver's or diode's diffusion protects a gate only once the metal that joins them is etched, so a macro input whose net reaches its driver only on Metal4 carries all of its Metal2 and Metal3 on the macro's gate, on top of the macro's own wire (up to 82 of the limit of 200 on an address pin). A clean build of b444cf8 (R27) had one such net, the one into ``u_row_store.u_ram2.u_macro/B_ADDR[7]``, at 262.9 on Metal3.
+The router's antenna check and sign-off judge a net by the antenna figures in the LEF of its cells and macros. They see neither the wires and gates inside the SRAM macros nor the order in which the metal layers join a gate to its driver. On the wafer a driver's or diode's diffusion protects a gate only once the metal that joins them is etched, so a macro input whose net reaches its driver only on Metal4 carries all of its Metal2 and Metal3 on the macro's gate, on top of the macro's own wire (up to 82 of the limit of 200 on an address pin).
 
-Every macro input, and every gate that a macro output drives, therefore has protection of its own within 100 um. A tied input is protected by its tie cell, because the tie's output diffusion (0.30 um\ :sup:`2` in ``sg13g2_tielo``, 0.39 um\ :sup:`2` in ``sg13g2_tiehi``) counts as a diode, and each tied pin has a tie of its own. Every other input, and each gate on a macro output net, gets an ``sg13g2_antennanp`` (2.0 um\ :sup:`2` of diffusion, 1.1 fF). The route stage places them after its timing repair and before the router's own antenna repair, an input's diode just outside the halo below its pin and a load's diode beside the load. The ECO stage adds one wherever its buffers or delay cells leave a macro pin or a driven gate without protection. R29 placed 799 diodes in the route stage and 141 in the ECO stage. On its final database 1,184 of the 1,696 macro inputs have a tie as their nearest protection and 512 a diode, at a median of 56.5 um from the pin and 138.3 um at most, because the rows outside the halos are crowded with the ties themselves.
+Every macro input, and every gate that a macro output drives, therefore has protection of its own. A tied input within 100 um of its tie cell is protected by it, because the tie's output diffusion (0.30 um\ :sup:`2` in ``sg13g2_tielo``, 0.39 um\ :sup:`2` in ``sg13g2_tiehi``) counts as a diode, and each tied pin has a tie of its own. Every other input, and each gate on a macro output net, gets an ``sg13g2_antennanp`` (2.0 um\ :sup:`2` of diffusion, 1.1 fF) that records the pin it protects. A new diode takes the free site nearest to a point just outside the halo below an input's pin, or beside a load, and a decap cell on that site gives way to it. Where the logic leaves no site within 100 um of the pin, as below the record SRAMs, the nearest site beyond serves. A pin keeps its diode while both stay on one net, and a macro diode that protects no pin any more is removed with its wire. The route stage places the diodes after its timing repair and before the router's own antenna repair, and the ECO stage places them again after each of its edits.
+
+A diode and its wire load the net that they protect, as do the ECO stage's hold cells and its second repair round. The ECO stage therefore ends with slew and capacitance repair (15% under the limits) on the extraction of the routed layout. The diodes that its buffers need are added, the changed nets are routed and extracted again, and the repair is repeated until it changes no cell, for at most four rounds.
+
+R33 places 799 diodes in the route stage and none in the ECO stage, 830 ``sg13g2_antennanp`` with the router's own. 531 of the 799 stand within 60 um of their target and 59 beyond 100 um, on the nearest free site. Of the 1,696 SRAM inputs, 1,183 have a tie as their nearest protection and 513 a diode, at a median of 56.2 um from the pin and 145.6 um at most.
 
 ``make antenna-check`` runs the kit's antenna deck on the final GDS with a stricter count. A layer's metal counts toward a gate unless the metal up to that layer already joins the gate to a diffusion of more than 0.16 um\ :sup:`2`, and every gate is held to the limit of 200 without the higher limit that the kit allows with a diode. Metal ratios from 200 up to 220 are accepted and listed. A higher ratio, and any item of another antenna rule, fails. The deck's own count takes a gate as protected when any diffusion is on its net, and reports nothing on a wire whose diode only a higher metal joins (``make antenna-check-fault``).
 
@@ -475,6 +479,9 @@ The flow times every stage as sign-off does: the platform's Liberty, the kit's e
    * - Slew and capacitance
      - 15% under the limits
      - One net grew by 60% from the global to the detailed route (R08)
+   * - Slew and capacitance at the end of the ECO stage
+     - 15% under the limits, on the extraction of the routed layout, until repair changes no cell
+     - Hold cells and diodes added after the stage's first repair left one SRAM input 4.6 ps over its slew limit and one SRAM output 4.6 fF over its capacitance limit (R29)
    * - Longest unbuffered net
      - 400 um
      - The same net, 378 um long, ended at 0.26 pF behind an ``o21ai_1``
@@ -559,4 +566,4 @@ The proofs do not cover the sums formed from the operands, emission reads agains
 RTL freeze
 ----------
 
-The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. The one change since, the record engine's correction of the flush-queue erratum (R16), was first laid out as an ECO on release 1.1's database (release 1.2, with the change kept as ``eco/rtl.patch``) and is now part of ``rtl/``, from which the whole flow builds release 1.3 (R29). The die derived under Sizes is the die-area goal, which the locked limits (``signoff/whithorn_pkf.limits.toml``) hold on ``die_area_um2``.
+The RTL is frozen at commit 98935c2, the netlist of the first complete run to GDS. Any later change to ``rtl/`` needs a reason from a timing or sign-off report, a review finding or a failing test, and is recorded in ``runs/`` with it. The one change since, the record engine's correction of the flush-queue erratum (R16), was first laid out as an ECO on release 1.1's database (release 1.2, with the change kept as ``eco/rtl.patch``) and is now part of ``rtl/``, from which the whole flow builds release 1.3 (R33). The die derived under Sizes is the die-area goal, which the locked limits (``signoff/whithorn_pkf.limits.toml``) hold on ``die_area_um2``.

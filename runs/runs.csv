@@ -76,3 +76,6 @@ R28,eea78e3,sign-off,-0.187,-1.025,0.016,0,,,"A diode beside every macro input a
 R29,47f8e17,sign-off,0.128,,0.031,0,0,1490713,"Tied inputs protected by their own tie cells (799 diodes in the route stage, 71 and 70 in the ECO's two rounds), second ECO round after -0.204 ns once routed: strict antenna check PASS, 0 items; views committed at 03feedc, then signoff with both misses pending: SIGNOFF OPEN, 30 passed, electrical open (u_ram5 A_ADDR[7] slew 0.5998 ns against 0.5952, u_ram_lo A_DOUT[23] 68.57 fF against 64), DRC 0 over 862 rules, LVS 11 of 11, 141.55 mW; own checks pass"
 R30,f7d98f3,final,-0.280,-1.288,0.031,0,,,"Second ECO round always, with repair_design first (from R29's route.odb): the round ended at +0.145 ns, the final report read -0.280 ns and a new slew miss at u_ram_lo B_DIN[24]; abandoned"
 R31,def0937,detail_route,,,,0,,,"R29's two ECO rounds repeated exactly, then repair_design with 5% margins alone on a third extraction: stopped with RSZ-0074 (no global route tree for net _101596_); flow back to R29's stage at 055c301"
+R32,cf3a963,sign-off,0.151,,0.031,0,,,"Diodes on the nearest free or decap site, each recording its target, unused macro diodes removed; ECO estimates on placement trees under each extraction and ends with repair_design on the routed extraction until no cell changes (from R29's cts.odb, 44 min to GDS): 799 diodes in the route stage (59 beyond reach), none in the ECO, +0.151 ns once routed, closing step changed no cell; views committed at 2a847ea; make signoff: electrical 19 of 19 and slack 42 of 42, but routing FAIL (16,550 Metal2, 1,991 Metal3 and 708 Metal4 min-area faults, 17 Metal2 spacing): the database was written after the closing extraction, which drops the router's patches; stopped before DRC; strict antenna count PASS, 0 items"
+R33,ba889e3,sign-off,0.151,,0.031,0,0,1489951,"eco.odb written after each routing, before any extraction (from R32's route.odb): R32's ECO stage repeated, views byte-identical; make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 30 passed, worst slew 0.5115 ns of 0.5952 and capacitance 48.28 fF of 64 at the slow corner, DRC 0 over 862 rules, LVS 11 of 11, 141.53 mW, record renewed; own checks pass, strict antenna count 0 items"
+R34,ba889e3,final,0.151,,0.031,0,,,"Clean build of ba889e3 from an empty folder (THREADS=12 make final, 88 min beside other runs): synth.v, route.odb, final.def and final.v equal R33's byte for byte; final.gds differs only in its time stamps (1,914 bytes)"

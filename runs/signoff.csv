@@ -1,19 +1,19 @@
 name,figure,value
 whithorn_pkf,bench_frame_rate_hz,2098.1
 whithorn_pkf,bench_latency_cycles,1054
-whithorn_pkf,cell_area_um2,1.48572e+06
+whithorn_pkf,cell_area_um2,1.48995e+06
 whithorn_pkf,core_area_um2,2.88751e+06
 whithorn_pkf,die_area_um2,2.96252e+06
 whithorn_pkf,excepted_endpoints,4
 whithorn_pkf,exceptions,8
-whithorn_pkf,hold_slack_ns,0.030601
+whithorn_pkf,hold_slack_ns,0.03094
 whithorn_pkf,max_delays_ns,7.2727
 whithorn_pkf,period_ns,7.2727
-whithorn_pkf,power_mw,141.468
-whithorn_pkf,setup_slack_ns,0.034591
+whithorn_pkf,power_mw,141.525
+whithorn_pkf,setup_slack_ns,0.150821
 whithorn_pkf,synth_cells,126725
 whithorn_pkf,timed_endpoints,59642
-whithorn_pkf,wire_length_um,3.96469e+06
+whithorn_pkf,wire_length_um,3.98688e+06
 whithorn_pkf_eco,bench_frame_rate_hz,2098.1
 whithorn_pkf_eco,bench_latency_cycles,1054
 whithorn_pkf_eco,cell_area_um2,1.46994e+06
