@@ -386,7 +386,7 @@ Antenna protection
 
 The router's antenna check and sign-off judge a net by the antenna figures in the LEF of its cells and macros. They see neither the wires and gates inside the SRAM macros nor the order in which the metal layers join a gate to its driver. On the wafer a driver's or diode's diffusion protects a gate only once the metal that joins them is etched, so a macro input whose net reaches its driver only on Metal4 carries all of its Metal2 and Metal3 on the macro's gate, on top of the macro's own wire (up to 82 of the limit of 200 on an address pin).
 
-Every macro input, and every gate that a macro output drives, therefore has protection of its own. A tied input within 100 um of its tie cell is protected by it, because the tie's output diffusion (0.30 um\ :sup:`2` in ``sg13g2_tielo``, 0.39 um\ :sup:`2` in ``sg13g2_tiehi``) counts as a diode, and each tied pin has a tie of its own. Every other input, and each gate on a macro output net, gets an ``sg13g2_antennanp`` (2.0 um\ :sup:`2` of diffusion, 1.1 fF) that records the pin it protects. A new diode takes the free site nearest to a point just outside the halo below an input's pin, or beside a load, and a decap cell on that site gives way to it. Where the logic leaves no site within 100 um of the pin, as below the record SRAMs, the nearest site beyond serves. A pin keeps its diode while both stay on one net, and a macro diode that protects no pin any more is removed with its wire. The route stage places the diodes after its timing repair and before the router's own antenna repair, and the ECO stage places them again after each of its edits.
+Every macro input, and every gate that a macro output drives, therefore has protection of its own. A tied input within 100 um of its tie cell is protected by it, because the tie's output diffusion (0.30 um\ :sup:`2` in ``sg13g2_tielo``, 0.39 um\ :sup:`2` in ``sg13g2_tiehi``) counts as a diode, and each tied pin has a tie of its own. Every other input, and each gate on a macro output net, gets an ``sg13g2_antennanp`` (2.0 um\ :sup:`2` of diffusion, 1.1 fF) that records the pin it protects. A new diode takes the free site nearest to a point just outside the halo below an input's pin, or beside a load, and a decap cell on that site gives way to it. Where the logic leaves no site within 100 um of the pin, as in the record channel, the nearest site beyond serves. A pin keeps its diode while both stay on one net, and a macro diode that protects no pin any more is removed with its wire. The route stage places the diodes after its timing repair and before the router's own antenna repair, and the ECO stage places them again after each of its edits.
 
 A diode and its wire load the net that they protect, as do the ECO stage's hold cells and its second repair round. The ECO stage therefore ends with slew and capacitance repair (15% under the limits) on the extraction of the routed layout. The diodes that its buffers need are added, the changed nets are routed and extracted again, and the repair is repeated until it changes no cell, for at most four rounds.
 

@@ -53,7 +53,7 @@ R32 (cf3a963, ``THREADS=12``) took R29's stages up to the clock tree, whose inpu
                  no pin over its slew or capacitance limit on the last extraction
    final report  setup +0.151 ns (slow), hold +0.031 ns (fast)
 
-The route stage's diodes all stayed where they were placed, so the ECO stage added none, and its routed setup slack equalled what its repair had left (+0.151 ns). In R28 to R31 the same round lost 0.35 to 0.43 ns once routed. Those rounds had timed their new nets without wire, which fits the loss, but no run isolated that one change. The second round did not run. R32 has 799 macro diodes and 830 ``sg13g2_antennanp`` with the router's own (R29: 940 and 970). Of the 1,696 SRAM inputs, 1,183 have a tie as their nearest protection and 513 a diode; the nearest protection is a median of 56.2 um from the pin and 145.6 um at most. 59 diodes stand beyond the 100 um reach, on the nearest free site, below the record SRAMs and the row-store macros' crowded edges.
+The route stage's diodes all stayed where they were placed, so the ECO stage added none, and its routed setup slack equalled what its repair had left (+0.151 ns). In R28 to R31 the same round lost 0.35 to 0.43 ns once routed. Those rounds had timed their new nets without wire, which fits the loss, but no run isolated that one change. The second round did not run. R32 has 799 macro diodes and 830 ``sg13g2_antennanp`` with the router's own (R29: 940 and 970). Of the 1,696 SRAM inputs, 1,183 have a tie as their nearest protection and 513 a diode; the nearest protection is a median of 56.2 um from the pin and 145.6 um at most. 59 diodes stand beyond the 100 um reach, on the nearest free site: 55 for inputs of ``u_record_engine.u_ram_lo`` and one for a gate that it drives, whose pins face the crowded record channel, and 3 for inputs of ``u_row_store.u_ram3``.
 
 R32's views and sign-off
 ------------------------

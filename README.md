@@ -46,7 +46,7 @@ Closed in R33 (`runs/r32_slew_and_capacitance_after_diodes.rst`, `runs/r33_signo
 
 Open (nothing is pending, and there are no 'tool:' rows):
 
-- 59 of the 799 SRAM diodes stand 100 to 160 um from the pin or gate they protect, on the nearest free site, below the record SRAMs and along the row-store macros' crowded edges; the nearest protection of an SRAM input is a median of 56.2 um from the pin and 145.6 um at most. The strict antenna count passes with them, and sign-off's electrical limits hold with their wires.
+- 59 of the 799 SRAM diodes stand 100 to 160 um from the pin or gate they protect, on the nearest free site: 56 at `u_record_engine.u_ram_lo` (55 of its inputs and one gate that it drives), whose pins face the crowded record channel, and 3 at `u_row_store.u_ram3`; the nearest protection of an SRAM input is a median of 56.2 um from the pin and 145.6 um at most. The strict antenna count passes with them, and sign-off's electrical limits hold with their wires.
 - The setup loss of 0.35 to 0.43 ns that R28 to R31 saw when the ECO stage's changed nets were routed did not occur in R33. Those runs timed the nets that repair changed without any wire (EST-0027), and R33 estimates them on placement trees; that fits the loss, but no run isolated the one change.
 - The antenna count's report names, for a gate inside a macro, the macro pin nearest to the gate, which is a guess: for R27's fault it named `B_ADDR[2]`, while the gate is `B_ADDR[7]`'s by its route and ratios. The LEF carries no antenna figures for the block's own pins (integration notes, Views).
 - No `--release` run and no tag for release 1.3. A clean build of ba889e3 from an empty folder (R34, `THREADS=12 make final`) repeats R33's layout: the same synthesized netlist, route database, final DEF and netlist byte for byte, and a GDS that differs only in its time stamps. `make signoff` itself ran on R33's build, which came from R32's route stage and R29's earlier stages, not in one command from an empty folder.
