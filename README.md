@@ -13,7 +13,7 @@ Release 1.2 (tag `release-1.2`, `runs/release_1.2.rst`) corrected the erratum of
 
 ## Targets
 
-Figures from R33's sign-off run (`THREADS=12 make signoff SIGNOFF_ARGS=--record` at ba889e3), read with sign-off's own extraction at every corner, and from the own checks (reset, scan, targets, antennas) that the same command ran on the same netlists, database and extraction. R29's figure stands beside where it differs. CI (`.ci/run`) passed on a clean clone of ba889e3 with an empty HOME in 15 minutes; the later commit changes documents and run records only.
+Figures from R33's sign-off run (`THREADS=12 make signoff SIGNOFF_ARGS=--record` at ba889e3), read with sign-off's own extraction at every corner, and from the own checks (reset, scan, targets, antennas) that the same command ran on the same netlists, database and extraction. R29's figure stands beside where it differs. CI (`.ci/run`) passed on clean clones of ba889e3 (15 minutes) and d09c3bc (12 minutes) with an empty HOME; the later commits change documents only.
 
 | Target | Specified | R33 (ba889e3) | R29 (47f8e17) |
 |---|---|---|---|
